@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second set of cases was read from the
+plan and the requirements later. Each row gives the failing case as it
+was found, its severity, the fix now in :doc:`plan` and
+:doc:`interface`, and the test or run that covers it. Bench runs are
+named by their plusargs; "planned" marks a check that is not built yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pilot slots of one word come from four symbols with different
+       window starts. After a 1-sample move, about 45% of the energy sat
+       in three ghosts 256 taps apart, and with a step every symbol the
+       96-tap sum peaked 347 samples off.
+     - high
+     - The pilot tap rotates every estimate to a common time axis by the
+       running start of its symbol, kept in a queue of issued starts.
+     - Bench run ``moving`` (a step every symbol, checked against the
+       model); the model's own check that no ghost appears at 256 taps.
+   * - R2
+     - The commit can fall inside a window read. With a 2,048-cycle
+       burst, 4,000 cycles of FFT latency and a 1/8 guard the pointer
+       jumped 613 cycles into the read. A loop that ignores the pending
+       step applies it twice.
+     - high
+     - A pending step at the window controller, taken only when a window
+       begins. The running start includes every committed step, so the
+       loop never applies one twice.
+     - Bench run ``commit`` (FFT latency chosen to commit inside a read),
+       with the bench's check that every window holds consecutive
+       samples and starts where the rule puts it.
+   * - R3
+     - The trigger interval shrinks by 109 cycles with the pilot phase
+       and by 12.14 cycles a sample of backward step. At a 1/32 guard a
+       step over 78 samples left no room for the refresh.
+     - medium
+     - Step bounded to 64 samples. Shortest trigger interval 24,755
+       cycles against a refresh of about 24,170. A trigger during a
+       refresh is held one deep, a lost one sets OVERRUN.
+     - Bench run ``bigsteps`` (steps of 64 both ways at 1/32, no
+       refresh lost, OVERRUN stays 0).
+   * - R4
+     - ``refresh_cycles`` and ``offset_cycles`` ran between internal
+       events, so a bench at the ports could measure only their sum.
+     - medium
+     - Ports ``win_refresh`` and ``win_update``, with both figures
+       defined at the ports.
+     - Bench run ``workload`` prints both figures; sign-off goals on
+       them.
+   * - R5
+     - The profile repeats every 682.7 samples. From an arbitrary start
+       two thirds of starts settled on an alias 683 samples away.
+     - high
+     - The first start is written by the receiver's acquisition, which
+       the integration notes require to be within 341 samples.
+     - Bench run ``pullin`` (starts off by up to 330 samples). The model
+       shows that a start 683 samples off is not corrected. This stays a
+       stated limitation.
+   * - R6
+     - After a reset the first loads read unwritten pilot slots and
+       never computed profiles, so a random memory fill steered the
+       offset and carried X to the status outputs.
+     - high
+     - Flags for each pilot slot and each profile. Unset slots load as
+       zero, invalid profiles merge as zero, the loop holds until every
+       profile is valid, and window 0 waits for its last sample.
+     - Bench run ``reset``; gate-level runs of sign-off from random
+       fills; four-state simulation with no unknown control output
+       (planned).
+   * - R7
+     - A lockup latch loses a bit from group 0 to 3 and repeats one from
+       group 3 to 0, and static timing passes both.
+     - high
+     - Chains cross only from group g to g+1, with the latch on the
+       launching clock. The stitching script rejects any other
+       crossing.
+     - Scan shift simulation through every chain, and a stitch run made
+       to fail on a forbidden crossing (planned with scan insertion).
+   * - R8
+     - With ``scan_out`` free in ``func`` and functional ports free in
+       the test modes, check_setup listed unconstrained ports in every
+       mode.
+     - medium
+     - Every port has a budget in every mode: scan ports 4.5 ns in
+       ``func``, all ports 10 ns in ``shift`` and ``capture``.
+     - ``signoff run --early`` in all three modes, in CI.
+   * - R9
+     - 1,576 SRAM input nets need up to 0.93 ns of hold at slow, and one
+       delay cell per net fell short at both corners, for about 2,900
+       cells.
+     - medium
+     - Only the SRAMs' clock pins are clocked early, by about 0.8 ns at
+       slow, so the inputs' negative setup absorbs the offset.
+     - Hold-buffer area check on every layout and the SRAM pins' hold
+       slack in the run records (planned with the clock tree).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan rotated carrier k by 2 pi k D / 2048. Carrier k lies
+       k - 852 spacings from the band centre, so after a 1-sample move
+       two old and two new slots were 150 degrees apart, and the IFFT
+       kept 7% of a path at its tap and put 47% at each tap 256 away. A
+       model written from the plan had the same error.
+     - high
+     - The angle is ((852 - k) x R) mod 2048. The model's pilots come
+       from a channel with the true k - 852 dependence, not from the
+       rotation formula.
+     - The model's check against a moving start, and its deliberate
+       variant with k in place of k - 852, which must fail. Bench run
+       ``moving``.
+   * - S2
+     - The window start had no defined wrap. At a 1/32 guard a start at
+       2,111 stepped by +1 became 0, so the next window began 1 sample
+       after the last one, and the pilot tap saw a step of -2,111,
+       which its 2,048-sample rotation turns into a 64-sample error.
+     - high
+     - Window starts are absolute sample numbers, each Ns plus the
+       pending step after the last. The rotation and the loop use the
+       running start, the sum of steps modulo 2048, which never jumps.
+     - Bench runs ``moving`` and ``bigsteps`` (the running start wraps
+       past 2,047 in both directions).
+   * - S3
+     - After a core reset the FFT array still returned two old symbols,
+       and one could arrive after the first new window, taking its
+       queued start and leaving the queue one symbol out of step for
+       good.
+     - high
+     - The FFT array returns a symbol's first carrier within 20,000
+       cycles of its window. A symbol whose first pilot finds the queue
+       empty is discarded, and window 0 begins at least 24,860 cycles
+       after the arm.
+     - Bench run ``reset`` (core reset in mid-traffic with symbols in
+       flight, followed by steps that a slipped queue would corrupt).
+   * - S4
+     - ``reg_rst_n`` alone cleared the held address, data and write flag
+       while the core still saw the synchronized request, so the core
+       could write a partly cleared address.
+     - high
+     - The held address, write data, write flag and read data have no
+       reset and change only when a transfer starts. Each reset lasts at
+       least four ``reg_clk`` periods, longer than the other side's
+       synchronizer and access.
+     - Bench run ``reset`` (each reset in each cycle of a transfer, with
+       the allowed outcomes checked).
+   * - S5
+     - The 24,576-cycle refresh held only the memory accesses, so the
+       pipeline latencies at the phase changes (about 13 cycles) did
+       not fit the locked limit.
+     - medium
+     - The load writes only the 569 pilots, and stage 0 of the IFFT
+       reads zero for the other 455 addresses. A refresh is about
+       24,160 cycles.
+     - Bench run ``workload`` and the sign-off goal on
+       ``bench_refresh_cycles``.

@@ -1,0 +1,528 @@
+FFT window tracker: specification
+==================================
+
+The FFT window tracker (``fwt``) buffers one symbol of each of eight
+receive branches of a DVB-T 2K diversity receiver, hands each symbol to
+the FFT array from a common window start, and moves that start once per
+symbol so that the window holds the most channel energy. The channel
+energy comes from the scattered pilots, which the block takes off the
+FFT array's output as that output passes through on its way to the
+diversity combiner.
+
+The block is one hardened level in IHP SG13G2, clocked at 111 MHz, with
+about 100,000 placed cells and 18 SRAM macros. Ports, registers and
+port timing are in :doc:`interface`. This document covers the function,
+the arithmetic, the schedule, the floorplan and the clocking.
+
+We use these symbols throughout.
+
+======== ============================================================
+symbol   meaning
+======== ============================================================
+N        useful symbol length, 2048 samples
+G        guard length in samples: 64, 128, 256 or 512 (GUARD 0-3)
+Ns       symbol length with guard, N + G: 2112, 2176, 2304 or 2560
+Gt       guard length in profile taps, 3G/2: 96, 192, 384 or 768
+k        carrier number, 0-1704
+m        pilot index, k = 3m, 0-568
+l        symbol index; its scattered-pilot phase is l mod 4
+R        running start, modulo 2048 samples (see `Tracking loop`_)
+======== ============================================================
+
+Data flow
+---------
+
+Samples of all eight branches arrive together on ``smp_data`` at
+64/7 Msps, which is one sample every 12.14 core cycles. Each branch
+buffer writes them into a ring in its 1024x64 SRAM.
+
+Once the ring holds the 2048 samples from the next window start, the
+window controller reads the window out of all eight buffers at one
+sample per cycle. The FFT array transforms the eight windows and
+returns the carriers on ``fft_in``. The block passes the bus through
+two register stages to ``fft_out``. At the first stage the pilot tap
+picks out the scattered pilots, strips their known sign, rotates them
+to a common time axis and writes them, eight bits I and Q, back into
+the eight buffers.
+
+When the last scattered pilot of a symbol is stored, the sequencer
+starts a refresh. Each butterfly engine loads its branch's 569 pilot
+estimates into its 1024x32 IR memory, runs a 1024-point radix-2 IFFT in
+place, and replaces each tap by its power. The merge adds the eight
+power profiles into the merge memory MG. The search slides a window of
+Gt taps over MG and finds the position with the most energy. The
+tracking loop turns that position into a bounded step of the window
+start, which the window controller applies from the next window it
+begins.
+
+Units
+-----
+
+=================== ====================== ====== ===============================================
+unit                module                 count  job
+=================== ====================== ====== ===============================================
+branch buffer       ``fwt_branch_buffer``  8      ring, window read, pilot store, port arbiter
+window controller   ``fwt_window_ctrl``    1      window starts, pending step, start queue feed
+bus stages          ``fwt_bus_pipe``       1      the two register stages of ``fft_in``
+pilot tap           ``fwt_pilot_tap``      1      pilot detect, sign strip, rotator, start queue
+butterfly engine    ``fwt_engine``         ENGINES load, IFFT, tap power
+twiddle store       ``fwt_twiddle``        1      256x32 table and its broadcast
+merge               ``fwt_merge``          1      eight-way adder tree, MG writes, first sum
+search              ``fwt_search``         1      sliding sum and arg-max
+tracking loop       ``fwt_tracker``        1      PI loop, step bound, hold, running start
+sequencer           ``fwt_sequencer``      1      refresh schedule, clock enables
+register file       ``fwt_regs``           1      registers on ``core_clk``
+register port       ``fwt_reg_port``       1      request/acknowledge side on ``reg_clk``
+=================== ====================== ====== ===============================================
+
+Every kit cell and macro sits behind a wrapper: ``fwt_sram_1024x64``,
+``fwt_sram_1024x32``, ``fwt_sram_256x32``, ``fwt_clock_gate``,
+``fwt_clock_mux``, ``fwt_sync`` and ``fwt_reset_sync``.
+
+``ENGINES`` is the sizing parameter of ``fwt`` and takes 8 or 4. With 4,
+engine e serves branch e on even refreshes and branch e + 4 on odd
+ones, and owns both IR memories. The eight IR memories stay in both
+cases.
+
+Memories
+--------
+
+================ ========================== ===== ==========================================
+memory           macro                      count contents
+================ ========================== ===== ==========================================
+BB0-BB7          RM_IHPSG13_1P_1024x64      8     sample ring and pilot estimates of one branch
+IR0-IR7          RM_IHPSG13_1P_1024x32      8     one branch's taps, then its power profile
+MG               RM_IHPSG13_1P_1024x32      1     merged power profile
+TW               RM_IHPSG13_1P_256x32       1     twiddle table
+================ ========================== ===== ==========================================
+
+All are the kit's ``_c2_bm_bist`` macros, single port with a bit mask
+and one cycle of read latency. ``A_DLY`` is tied to 1 and the BIST
+inputs are tied off in the wrappers. Read data is registered at the
+macro's pins with no logic in between.
+
+Branch buffer map
+~~~~~~~~~~~~~~~~~
+
+=========== ============================================================
+words       contents
+=========== ============================================================
+0-853       sample ring, 2,562 samples, three a word
+854-996     pilot estimates, 569 pilots, four a word
+997-1023    unused
+=========== ============================================================
+
+Ring position p (0-2561) is word p / 3, slot p mod 3, at bits
+[20s+19:20s] of the word for slot s, with I in the upper ten bits and
+Q in the lower ten. Bits [63:60] are written as zero. The ring is written
+a whole word at a time, from a pack register that collects three samples.
+
+Pilot m is word 854 + m / 4, slot m mod 4, at bits [16s+15:16s], with
+I in the upper eight bits and Q in the lower eight. The scattered
+pilots of symbol l are the carriers k = 3(l mod 4) + 12p, so they are
+exactly slot l mod 4 of words 854 and upwards. The pilot tap writes one
+slot with the bit mask and never reads first.
+
+The four slots of a word come from four different symbols, so they may
+have been taken with four different window starts. The pilot tap
+therefore rotates each estimate to one common time axis before storing
+it (`Pilot tap`_), and the profile is relative to that axis.
+
+IR and MG memories
+~~~~~~~~~~~~~~~~~~
+
+IR word a holds a complex tap with I in [31:16] and Q in [15:0], both
+signed, during the IFFT, and the unsigned 32-bit tap power after its
+last stage. MG word t holds the merged power of tap t.
+
+TW word k (0-255) holds the cosine in [31:16] and the sine in [15:0] of
+2 pi k / 1024, signed, with full scale 32767. The host writes the table
+through the register port while ``RUN`` is 0. The other three quarters
+of the circle come from sign and swap.
+
+Sizes
+~~~~~
+
+The ring must hold a window while it is read. A window begins once the
+sample at its last position is written. The read takes 2048 cycles plus
+a few of latency, during which at most 171 new samples arrive, so the
+ring needs 2048 + 171 = 2,219 positions. A ring of 854 words gives 2,562.
+The pilot area needs ceil(569 / 4) = 143 words. Both fit the 1024 words
+with 27 to spare.
+
+Pilot tap
+---------
+
+The pilot tap watches the first bus stage. A carrier is a scattered
+pilot when the bus is valid, k <= 1704 and k mod 12 = 3 x phase. Its
+estimate for branch b is formed in three steps.
+
+Sign strip. The DVB-T reference sequence w_k has w_0 to w_10 equal to 1
+and w_k = w_(k-9) xor w_(k-11) for k >= 11 (generator x^11 + x^2 + 1,
+all ones at carrier 0). Where w_k is 1 the 12-bit I and Q are negated,
+giving 13-bit values I0 and Q0. The pilot boost of 4/3 is not removed.
+
+Rotation. The window of symbol l started R_l samples (modulo 2048)
+after the common axis. Carrier k sits k - 852 spacings from the centre
+of the band, so that start turned it by -2 pi (k - 852) R_l / 2048. The
+pilot tap turns it back by the angle index
+
+    a = ((852 - k) x R_l) mod 2048,  angle 2 pi a / 2048.
+
+The rotator is a CORDIC, pipelined, shared by the eight branches one
+after another (a pilot occupies it for eight cycles, and pilots are at
+least twelve cycles apart):
+
+1. x = 4 I0 and y = 4 Q0, 16-bit signed.
+2. Quarter turns by a[10:9]: 0 keeps (x, y), 1 gives (-y, x), 2 gives
+   (-x, -y), 3 gives (y, -x).
+3. z = a[8:0] x 128, in units of 2^-16 of a turn, 17-bit signed.
+4. Twelve iterations, i = 0 to 11. Where z >= 0: x' = x - (y >>> i),
+   y' = y + (x >>> i), z' = z - T_i. Otherwise: x' = x + (y >>> i),
+   y' = y - (x >>> i), z' = z + T_i. T_i = round(2^16 atan(2^-i) / 2 pi),
+   which is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5.
+5. The estimate is I = sat8((x + 64) >>> 7) and Q = sat8((y + 64) >>> 7),
+   where sat8 clips to -128 to 127.
+
+The CORDIC gain of 1.647 is left in. It scales every estimate alike.
+
+Start queue. The FFT array returns symbols in the order in which they
+were windowed, so the pilot tap keeps a queue of the running starts
+R_l of the windows issued. The window controller pushes R_l when
+window l begins. A symbol on the bus begins at its first scattered
+pilot and ends at its last one (k = 1704, 1695, 1698 or 1701 for phase
+0, 1, 2 or 3). The symbol takes the queue's head as R_l, and the head
+is popped when the symbol ends. A symbol whose first pilot arrives
+while the queue is empty is discarded whole: none of its pilots are
+stored and it starts no refresh. This drops the symbols that the FFT
+array still returns after an arm or a core reset (see `Start-up`_).
+
+When the pilot tap has written the last pilot of a symbol into all
+eight buffers it sets the valid flag of slot l mod 4 and signals the
+sequencer.
+
+Refresh schedule
+----------------
+
+A refresh runs four phases back to back. The figures below are the
+designed cycle counts, measured in the workload run and recorded in
+the run records.
+
+======== =============================================== ============= ===========
+phase    work                                            cycles        memories
+======== =============================================== ============= ===========
+load     143 buffer reads, 569 IR writes, bit-reversed   about 580     BB, IR
+IFFT     10 stages x 512 butterflies x 4 accesses        20,480 + 16   IR, TW
+merge    1,024 reads of the eight IR, 1,024 MG writes    1,024 + 8     IR, MG
+search   2 MG reads for each of 1,024 positions          2,048 + 2     MG
+total    first load access to last profile read          about 24,160
+======== =============================================== ============= ===========
+
+Load. Each engine reads words 854 to 996 of its buffer through the
+buffer's arbiter, at the lowest priority, and writes pilot m to IR
+address bitrev10(m), as I = sext(I8) << 7 and Q = sext(Q8) << 7. A slot
+whose valid flag was clear at the start of the load is written as zero.
+The 455 addresses for m = 569 to 1023 are not written. Stage 0 of the
+IFFT reads zero in their place, which saves 455 load cycles for the
+pipeline latencies of the later phase changes. The engines' loads run
+independently, and the IFFT starts when the last one has finished.
+
+IFFT. Radix-2 decimation in time, in place, inputs in bit-reversed
+order and outputs in natural order, all engines in lockstep on one
+twiddle broadcast. Stage s (0-9), butterfly j (0-511):
+
+* span h = 2^s, a = ((j >> s) << (s + 1)) | (j mod h), b = a + h
+* twiddle index t = (j mod h) << (9 - s), W = cos + j sin of 2 pi t / 1024
+* for t < 256, (C, S) = TW[t]; for t >= 256, (C, S) = (-S', C') with
+  (C', S') = TW[t - 256]
+* B x W with 16-bit products, each of I and Q rounded as
+  (sum + 2^14) >>> 15
+* A' = (A + BW + 1) >>> 1 and B' = (A - BW + 1) >>> 1, each part
+  clipped to 16-bit signed
+* in stage 0, an operand at an address a with bitrev10(a) >= 569 is zero
+* in stage 9, A' and B' are written as their power I^2 + Q^2, 32-bit
+  unsigned
+
+Each butterfly takes four single-port accesses, read A, read B, write
+A', write B'. The engines issue them as a steady pattern of two reads
+and two writes every four cycles, where the writes belong to a
+butterfly a few places earlier. Stage s + 1 first reads a word that
+stage s wrote at least 2048 - 4h - L cycles before (h <= 256 and L the
+pipeline latency in cycles), which is over 1,000 cycles, so the stages
+follow each other with no gap. Only the end of stage 9 drains.
+
+The inputs are 15 bits at most (an 8-bit estimate shifted left by
+seven), and every stage halves, so no intermediate value can exceed the
+16-bit range. The clip is there only to define the result of
+out-of-range twiddles.
+
+Merge. For t = 0 to 1023, MG[t] = (sum over b of P_b[t]) >> 3, where
+P_b is branch b's power profile, or zero while that profile is not
+valid. As the words pass, the merge also sums MG[t] for the Gt taps
+from q0 on (see `Search`_), which primes the first window sum.
+
+Search. The search reads MG twice for each position and needs no gap
+after the merge. It is described below.
+
+The refresh ends with the last search read. ``win_refresh`` is high
+from the cycle of the first load access to the cycle of the last MG
+read. The search result then takes four cycles, the loop two and the
+step's distribution to the window controller three, so the step is
+committed at most nine cycles after ``win_refresh`` falls, and
+``win_update`` pulses in that cycle.
+
+A new trigger that arrives during a refresh is held, one deep, and
+starts the next refresh when this one has committed its step. A second
+trigger while one is held is lost and sets STATUS.OVERRUN.
+
+Shortest trigger interval and step bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a 1/32 guard a symbol lasts 2,112 samples, or 25,641 cycles. The
+trigger follows the last scattered pilot, which is carrier 1704 in
+phase 0 and 1695 in phase 1, 9 carriers or 109 cycles apart when the
+FFT array returns carriers at the sample rate. A window that moves
+earlier by s samples brings the next trigger 12.14 s cycles earlier.
+The step is therefore bounded to 64 samples, the shortest guard, and
+the shortest interval between triggers is
+
+    25,641 - 109 - 64 x 12.14 = 24,755 cycles.
+
+A refresh with its commit takes about 24,170, so a refresh always ends
+before the next trigger, with about 580 cycles to spare. The held
+trigger is for irregular FFT array timing and is not used in normal
+operation.
+
+Search
+------
+
+Let c = ((3R - Gt) mod 2048) >> 1, the tap at which the loop's error
+is zero, and q0 = (c + 512) mod 1024, the tap opposite it. The search
+scans the positions q = q0 + n (mod 1024) for n = 0 to 1023, in that
+order, so that a plateau near the current start is never split by the
+scan's start.
+
+    W_0 = sum of MG[q0 + i] for i = 0 to Gt - 1 (primed by the merge)
+    W_n = W_(n-1) + MG[q0 + n + Gt - 1] - MG[q0 + n - 1]
+
+all indices modulo 1024, W 42 bits unsigned. The result is the first
+maximum in scan order (a later W_n replaces it only when strictly
+greater): the position q* and the energy E* = W at q*.
+
+Tracking loop
+-------------
+
+The running start R (11 bits) is the sum, modulo 2048, of every step
+committed since the arm, so it is the window start, modulo 2048, that
+the next window will have relative to window 0. The loop state is R,
+the integrator I (16-bit signed) and the pending step at the window
+controller.
+
+After each search:
+
+1. Hold when E* >> 10 < THRESHOLD, or when any IR profile is not
+   valid. Then the step is 0 and I is unchanged.
+2. Otherwise the error, in half taps, is
+   e = (2q* + Gt - 3R) mod 2048, read as 11-bit signed (-1024 to 1023).
+   e = 0 puts the Gt-tap window of most energy centred on the guard.
+3. I' = I + e, clipped to 16-bit signed.
+4. u = (KP x e + KI x I' + 128) >>> 8, with KP and KI unsigned 8-bit.
+5. step = u clipped to -L to L, where L = min(STEP_LIMIT, 64).
+6. R' = (R + step) mod 2048, and the step is added to the pending step.
+
+One half tap is one third of a sample, so KP = 43 gives a step of about
+half the error. The error is defined modulo 2048 half taps, that is
+modulo 682.7 samples, so the loop pulls in from starts within 341
+samples of the true one. A start 683 samples away gives a profile that
+is aligned but for one half tap, with about half the energy, and the
+loop cannot tell it apart. The first start is therefore written by the
+receiver's acquisition, which :doc:`integration` requires to be
+accurate to 341 samples.
+
+An IR profile is valid once it has been computed from a load at whose
+start all four slot flags were set. With eight engines that is the
+refresh after the fourth symbol; with four engines, one refresh later
+for branches 4 to 7.
+
+Window controller
+-----------------
+
+Window starts are absolute sample numbers, counted from the first
+sample accepted after the arm (sample 0). Window 0 starts at WSTART.
+Window l + 1 starts at
+
+    A_(l+1) = A_l + Ns + P,
+
+where P is the pending step at the moment window l + 1 begins. Window
+l + 1 begins in the first cycle in which sample A_(l+1) + 2047 has been
+accepted and written, and P is then cleared. A step committed in any
+later cycle, including one during the window's read, waits for the
+next window. So no window mixes two starts, and no step is lost or
+applied twice.
+
+Each window is read as 2048 samples of every branch in 2048 consecutive
+cycles, from ring position A mod 2562 onwards, with ``win_first`` on
+the first. The window reads have the highest priority at every buffer,
+so all eight buffers read in lockstep. The window's running start
+R_l = (sum of the pending steps cleared so far) mod 2048 is pushed to
+the pilot tap's queue when the window begins.
+
+Branch buffer arbiter
+~~~~~~~~~~~~~~~~~~~~~
+
+Each buffer grants one access a cycle, in this priority:
+
+1. window read (one every three cycles during a window)
+2. pilot write (at most one every twelve cycles)
+3. ring write (one every 36 cycles on average)
+4. load read
+
+A request that loses waits in its own register. Pilot and ring writes
+have a whole pilot or sample interval to be served, so they are never
+lost. The load reads get the remaining cycles, which is over half of
+them even while a window is read.
+
+Start-up
+--------
+
+Nothing after a reset or an arm depends on memory that has not been
+written since:
+
+* A window is read only from positions written after the arm, because
+  window 0 begins only after sample WSTART + 2047 is written.
+* The load writes zero for a slot whose valid flag is clear.
+* The merge adds zero for a profile that is not valid.
+* The loop holds until every profile is valid.
+
+The arm (``RUN`` from 0 to 1) clears the ring position, the sample
+count, the slot and profile flags, R, I, the pending step and the
+start queue. The FFT array may still return symbols that were windowed
+before the arm. It returns the first carrier of a symbol within 20,000
+cycles of the last sample of its window, which :doc:`integration`
+states as a requirement. Window 0 begins at least 2048 samples, or
+24,860 cycles, after the arm, so any such symbol has begun, and is
+discarded, before the queue holds its first entry.
+
+Numbers that follow from the above, for a 1/32 guard: the first
+window begins about 24,900 cycles after the arm, the loop can first
+step after the refresh of the fourth symbol, and the first step
+reaches a window about two symbols later.
+
+Clocks, resets and modes
+------------------------
+
+=============== ================= ========== ==============================================
+clock           port              period     domain
+=============== ================= ========== ==============================================
+``core_clk``    ``core_clk``      9.009 ns   everything but the register port's own side
+``reg_clk``     ``reg_clk``       37.037 ns  ``fwt_reg_port``, asynchronous to ``core_clk``
+``scan_clk0-3`` ``scan_clk[3:0]`` 40 ns      shift-clock groups 0-3 in test modes
+=============== ================= ========== ==============================================
+
+Each shift-clock group has a ``fwt_clock_mux`` at its root, which
+selects ``core_clk`` when ``scan_mode`` is 0 and ``scan_clk[g]`` when it
+is 1. A fifth mux selects ``reg_clk`` or ``scan_clk[3]`` for the register
+port. In ``func`` the core clock therefore reaches its registers through
+four muxes, and the tree is balanced as one clock.
+
+============ ============================================================
+group        units (group g is floorplan column g)
+============ ============================================================
+0            BB0, BB4, engines 0 and 4, bus stages, window controller
+1            BB1, BB5, engines 1 and 5, pilot tap
+2            BB2, BB6, engines 2 and 6, merge, search
+3            BB3, BB7, engines 3 and 7, tracking loop, sequencer,
+             register file, register port
+============ ============================================================
+
+The assignment of the common units is checked against the measured
+flop counts at synthesis, since each group must hold a quarter of the
+flops within 10%.
+
+Clock gates (``fwt_clock_gate`` on sg13g2_slgcp_1, test enable
+``scan_en``) stop each engine outside the load, IFFT and merge phases,
+and the merge and search outside the merge and search phases. The
+sequencer enables a gate one cycle before the gated unit first acts.
+
+Modes: in ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift``
+group g's clock rises at 10g ns of a 40 ns period, and in ``capture``
+all four rise together. Scan flops, the 16 chains and the lockup latches
+are added after the floorplan.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously
+and released through a ``fwt_reset_sync`` in their own domain.
+``scan_mode`` bypasses the synchronizers. What each reset does, and its
+minimum length, is in :doc:`interface`.
+
+Crossings
+~~~~~~~~~
+
+Only the register port crosses between clocks. The request and the
+acknowledge cross as levels through two-flop ``fwt_sync`` stages, and
+the address, write data, write flag and read data are held in
+registers that have no reset and change only when a new transfer
+starts, so they are stable whenever the other side samples them. The
+core's reset state also crosses into the register domain, so that the
+port accepts no transfer while the core is in reset.
+
+Floorplan
+---------
+
+The outline is a 1.4:1 rectangle, long side east-west, at 64%
+utilization of the core by cells and macros. The macros alone are
+3.42 mm2. The plan assumes about 6.7 mm2 placed, which gives about
+3.83 x 2.74 mm; the outline is fixed from the measured area.
+
+The SRAMs keep all their pins on one long edge and block Metal1 to
+Metal4. Metal5 runs east-west and TopMetal1 and TopMetal2 carry power,
+so signals cross an SRAM row only east-west on Metal5, and north-south
+only through the gaps between macros. The rows, from north to south:
+
+========================= ================================ =========== ======================
+row                       contents                         orientation pins face
+========================= ================================ =========== ======================
+R1, north edge            BB0, BB1, BB2, BB3, west to east R0          south, into band A
+band A                    buffer control, pilot tap, bus   
+                          stages, window controller
+R2                        BB4, BB5, BB6, BB7               MX          north, into band A
+R3, back to back with R2  IR0, IR1, TW, IR2, IR3           R0          south, into band B
+band B                    engines, twiddle broadcast,
+                          merge, search, tracking loop
+R4                        IR4, IR5, MG, IR6, IR7           MX          north, into band B
+band C, south edge        sequencer, registers, register
+                          port, reset and clock roots
+========================= ================================ =========== ======================
+
+Column c holds BB c, BB c + 4, IR c, IR c + 4 and engines c and c + 4.
+The north-south traffic (pilot loads, the step, sequencer controls,
+clock and reset) runs in aligned gaps between the macros of R1 to R4.
+The FFT bus runs through band A, entering on the west edge and leaving
+on the east. Samples enter on the north edge, windowed samples leave on
+the west edge, and the register port and test pins sit on the south
+edge.
+
+Power: VDD and VSS on Metal1 follow-pins, Metal5 straps across the
+SRAMs' Metal4 supply pins, TopMetal1 straps north-south and TopMetal2
+straps east-west. The supply enters through five taps a rail on
+TopMetal2, at 15, 50 and 85% of the north edge and 30 and 70% of the
+south edge. Signals use Metal1 to Metal5.
+
+Timing budgets
+--------------
+
+* Period 9.009 ns, setup uncertainty 0.27 ns, hold uncertainty 0.05 ns,
+  5% OCV, at slow_1p08V_125C for setup and at every corner for hold.
+* SRAM read: clock to A_DOUT is 7.27-7.5 ns at the slow corner, which
+  leaves about 0.6 ns before skew. Read data is registered at the
+  macro's pins.
+* SRAM inputs need up to 0.93 ns of hold at slow and 0.41 ns at fast.
+  The SRAMs' own clock pins are clocked early, by about 0.8 ns at slow,
+  and the flops that launch into them stay on the regular tree, so the
+  inputs' negative setup absorbs the offset and the read path gains it.
+* Logic between registers is at most about 6.5 ns at slow after
+  synthesis, which leaves room for the scan mux, OCV, uncertainty and
+  clock gating. Multipliers are pipelined.
+* Ports are timed against the mean clock arrival at their registers.

@@ -176,7 +176,7 @@ least twelve cycles apart):
 1. x = 4 I0 and y = 4 Q0, 16-bit signed.
 2. Quarter turns by a[10:9]: 0 keeps (x, y), 1 gives (-y, x), 2 gives
    (-x, -y), 3 gives (y, -x).
-3. z = a[8:0] x 128, in units of 2^-16 of a turn, 17-bit signed.
+3. z = a[8:0] x 32, in units of 2^-16 of a turn, 17-bit signed.
 4. Twelve iterations, i = 0 to 11. Where z >= 0: x' = x - (y >>> i),
    y' = y + (x >>> i), z' = z - T_i. Otherwise: x' = x + (y >>> i),
    y' = y - (x >>> i), z' = z + T_i. T_i = round(2^16 atan(2^-i) / 2 pi),
@@ -328,7 +328,10 @@ After each search:
 3. I' = I + e, clipped to 16-bit signed.
 4. u = (KP x e + KI x I' + 128) >>> 8, with KP and KI unsigned 8-bit.
 5. step = u clipped to -L to L, where L = min(STEP_LIMIT, 64).
-6. R' = (R + step) mod 2048, and the step is added to the pending step.
+6. The integrator takes I' only when the step was not clipped
+   (step = u). Otherwise I is unchanged, so a long pull-in at the step
+   bound does not wind it up.
+7. R' = (R + step) mod 2048, and the step is added to the pending step.
 
 One half tap is one third of a sample, so KP = 43 gives a step of about
 half the error. The error is defined modulo 2048 half taps, that is
@@ -341,8 +344,15 @@ accurate to 341 samples.
 
 An IR profile is valid once it has been computed from a load at whose
 start all four slot flags were set. With eight engines that is the
-refresh after the fourth symbol; with four engines, one refresh later
-for branches 4 to 7.
+refresh after the fourth symbol (refresh 3, counting from 0 at the
+arm). With four engines, odd refreshes serve branches 4 to 7, so those
+are valid after refresh 3 and branches 0 to 3 one refresh later.
+
+With the error defined as above, the loop centres a single path in the
+guard. For a channel with several paths it places the last path G/2
+samples after the window start, so a delay spread of more than G/2
+puts the earliest paths before the start. This is a known limitation
+of the error rule.
 
 Window controller
 -----------------

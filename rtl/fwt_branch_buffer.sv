@@ -1,0 +1,194 @@
+// Branch buffer: sample ring and pilot store of one branch, with its port arbiter.
+module fwt_branch_buffer #(
+  parameter int BRANCH = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // samples from the port and the pack position from the window controller
+  input  logic [19:0] sample,
+  input  logic        ring_accept,
+  input  logic [1:0]  ring_slot,
+  input  logic [9:0]  ring_word,
+
+  // window read schedule, the same at all eight buffers
+  input  logic        window_read,
+  input  logic [9:0]  window_word,
+  input  logic        window_capture,
+  input  logic        window_select,
+  input  logic [1:0]  window_slot,
+  output logic [19:0] window_sample,
+
+  // pilot writes, broadcast to all buffers
+  input  logic        pilot_valid,
+  input  logic [2:0]  pilot_branch,
+  input  logic [9:0]  pilot_address,
+  input  logic [1:0]  pilot_slot,
+  input  logic [15:0] pilot_data,
+
+  // load port of the engine
+  input  logic        ld_req,
+  input  logic [7:0]  ld_word,
+  output logic        ld_gnt,
+  output logic [63:0] ld_rdata,
+  output logic        ld_rvalid
+);
+
+  localparam logic [9:0] PILOT_BASE = 10'd854;
+
+  // SAMPLE PACKING
+  logic [19:0] sample_input;
+  logic [19:0] sample_aligned;
+  logic [39:0] pack;
+  logic        ring_complete;
+
+  always_ff @(posedge clk) begin
+    sample_input   <= sample;
+    sample_aligned <= sample_input;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_accept && ring_slot == 2'd0)
+      pack[19:0] <= sample_aligned;
+    if (ring_accept && ring_slot == 2'd1)
+      pack[39:20] <= sample_aligned;
+  end
+
+  assign ring_complete = ring_accept && ring_slot == 2'd2;
+
+  // PENDING WRITES
+  logic        ring_pending;
+  logic [9:0]  ring_address;
+  logic [59:0] ring_data;
+  logic        pilot_take;
+  logic        pilot_pending;
+  logic [9:0]  pilot_pending_address;
+  logic [1:0]  pilot_pending_slot;
+  logic [15:0] pilot_pending_data;
+  logic        pilot_grant;
+  logic        ring_grant;
+
+  assign pilot_take = pilot_valid && pilot_branch == 3'(BRANCH);
+
+  always_ff @(posedge clk) begin
+    if (ring_complete) begin
+      ring_address <= ring_word;
+      ring_data    <= {sample_aligned, pack};
+    end
+    if (pilot_take) begin
+      pilot_pending_address <= pilot_address;
+      pilot_pending_slot    <= pilot_slot;
+      pilot_pending_data    <= pilot_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_pending  <= 1'b0;
+      pilot_pending <= 1'b0;
+    end else begin
+      if (ring_complete)
+        ring_pending <= 1'b1;
+      else if (ring_grant)
+        ring_pending <= 1'b0;
+      if (pilot_take)
+        pilot_pending <= 1'b1;
+      else if (pilot_grant)
+        pilot_pending <= 1'b0;
+    end
+  end
+
+  // ARBITER
+  logic        memory_enable;
+  logic        memory_write;
+  logic [9:0]  memory_address;
+  logic [63:0] memory_write_data;
+  logic [63:0] memory_write_mask;
+  logic [63:0] memory_read_data;
+
+  assign pilot_grant = pilot_pending && !window_read;
+  assign ring_grant  = ring_pending && !window_read && !pilot_pending;
+  assign ld_gnt      = ld_req && !window_read && !pilot_pending && !ring_pending;
+
+  assign memory_enable = window_read || pilot_pending || ring_pending || ld_req;
+  assign memory_write  = !window_read && (pilot_pending || ring_pending);
+
+  always_comb begin
+    if (window_read)
+      memory_address = window_word;
+    else if (pilot_pending)
+      memory_address = pilot_pending_address;
+    else if (ring_pending)
+      memory_address = ring_address;
+    else
+      memory_address = PILOT_BASE + 10'(ld_word);
+  end
+
+  always_comb begin
+    if (pilot_pending) begin
+      memory_write_data = {4{pilot_pending_data}};
+      memory_write_mask = 64'h0000_0000_0000_FFFF << {pilot_pending_slot, 4'd0};
+    end else begin
+      memory_write_data = {4'd0, ring_data};
+      memory_write_mask = {64{1'b1}};
+    end
+  end
+
+  fwt_sram_1024x64 u_memory (
+    .clk        (clk),
+    .enable     (memory_enable),
+    .write      (memory_write),
+    .address    (memory_address),
+    .write_data (memory_write_data),
+    .write_mask (memory_write_mask),
+    .read_data  (memory_read_data)
+  );
+
+  // READ DATA
+  // Taken every cycle with nothing in front of the flop, because the macro's
+  // clock to output leaves under a nanosecond at the slow corner.
+  logic [63:0] read_word;
+  logic        load_issued;
+
+  always_ff @(posedge clk) begin
+    read_word <= memory_read_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_issued <= 1'b0;
+      ld_rvalid   <= 1'b0;
+    end else begin
+      load_issued <= ld_gnt;
+      ld_rvalid   <= load_issued;
+    end
+  end
+
+  assign ld_rdata = read_word;
+
+  // WINDOW SAMPLES
+  logic [59:0] window_word_data;
+
+  always_ff @(posedge clk) begin
+    if (window_capture)
+      window_word_data <= read_word[59:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!window_select)
+      window_sample <= 20'd0;
+    else if (window_slot == 2'd0)
+      window_sample <= window_word_data[19:0];
+    else if (window_slot == 2'd1)
+      window_sample <= window_word_data[39:20];
+    else
+      window_sample <= window_word_data[59:40];
+  end
+
+  // CHECKS
+  ring_write_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    ring_complete |-> !ring_pending || ring_grant);
+  pilot_write_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    pilot_take |-> !pilot_pending || pilot_grant);
+
+endmodule

@@ -1,0 +1,12 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# COMMAND LINES
+# synthesis: $(call SYNTH_RUN,out_dir) writes out_dir/fwt.v
+SYNTH_RUN = $(SYNTH) tools/synth.tcl $(1) $(ENGINES) $(THREADS)
+
+# place and route: $(call PNR_RUN,script) runs one stage script to its end
+PNR_RUN = $(PNR) -exit $(1)

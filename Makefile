@@ -1,0 +1,65 @@
+ENGINES ?= 8
+THREADS ?= 8
+export THREADS
+
+include tools/tools.mk
+
+BUILD := build/fwt
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+
+RTL := $(shell cat rtl/files.f 2>/dev/null)
+NETLIST := $(BUILD)/synth/fwt.v
+FLOORPLAN := $(BUILD)/floorplan
+PLACE := $(BUILD)/place
+LAYOUT_SCRIPTS := flow/setup.tcl constraints/fwt_func.sdc
+
+# FLOORPLAN TARGETS
+UTILIZATION := 0.64
+ASPECT := 1.4
+
+.PHONY: synth floorplan place early check-floorplan picture clean
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)/fwt.def
+place: $(PLACE)/fwt.def
+
+# SYNTHESIS
+$(NETLIST): rtl/files.f $(RTL) constraints/fwt_func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(call SYNTH_RUN,$(@D)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -h "^cells\|^registers\|^area" $(@D)/reports/results.txt
+
+# FLOORPLAN, PINS AND POWER GRID
+$(FLOORPLAN)/fwt.def: $(NETLIST) flow/floorplan.py flow/pins.py flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(@D)
+	python3 flow/floorplan.py --netlist $(NETLIST) --lef $(LEFS) \
+	    --utilization $(UTILIZATION) --aspect $(ASPECT) --tcl $(@D)/outline.tcl --json $(@D)/floorplan.json
+	python3 flow/pins.py --netlist $(NETLIST) --floorplan $(@D)/floorplan.json --tcl $(@D)/pins.tcl
+	STAGE_DIR=$(@D) NETLIST=$(NETLIST) OUTLINE_TCL=$(@D)/outline.tcl PINS_TCL=$(@D)/pins.tcl \
+	    $(call PNR_RUN,flow/floorplan.tcl) > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
+
+# PLACEMENT
+$(PLACE)/fwt.def: $(FLOORPLAN)/fwt.def flow/place.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) FLOORPLAN_DB=$(FLOORPLAN)/fwt.odb \
+	    $(call PNR_RUN,flow/place.tcl) > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+	cat $(@D)/reports/slack.txt
+
+# CHECKS
+early: $(PLACE)/fwt.def
+	signoff run signoff/fwt.toml --early $<
+
+check-floorplan: $(PLACE)/fwt.def
+	python3 scripts/check_floorplan.py --floorplan-def $(FLOORPLAN)/fwt.def --def $< --lef $(LEFS) \
+	    --settings flow/floorplan.tcl
+
+# PICTURE
+picture: $(PLACE)/fwt.def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(PLACE)/fwt_placed.png openroad -exit flow/picture.tcl > $(PLACE)/picture.log 2>&1
+	mkdir -p doc/images
+	cp $(PLACE)/fwt_placed.png doc/images/fwt_placed.png
+
+clean:
+	rm -rf $(BUILD)

@@ -92,8 +92,10 @@ module fwt_sequencer #(
       mg_start <= 1'b0;
       refresh_active <= 1'b0;
       loads_done <= 1'b0;
-      eng_clk_en <= '0;
-      ms_clk_en <= 1'b0;
+      // The gated units are clocked through the reset, so that a reset that
+      // is already low at power-up still clears them at a clock edge.
+      eng_clk_en <= '1;
+      ms_clk_en <= 1'b1;
     end else begin
       state <= state_next;
       clear <= arm || abort;

@@ -17,8 +17,16 @@ import pathlib
 import sys
 
 from channel import Channel, Path, three_path_gains
-from closed_loop import SETUP_TRANSFERS, TRANSFER_CYCLES, Segment, TimingError, run_segment
-from fwt_model import guard_length, guard_taps, symbol_length, to_signed, twiddle_table, twiddle_word
+from closed_loop import (
+    LOAD_MAX,
+    OUTPUT_LATENCY_MAX,
+    SETUP_TRANSFERS,
+    TRANSFER_CYCLES,
+    Segment,
+    TimingError,
+    run_segment,
+)
+from fwt_model import LAST_PILOT, guard_length, guard_taps, symbol_length, to_signed, twiddle_table, twiddle_word
 
 CASE_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -26,6 +34,7 @@ CASE_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_BUDGET = 350_000
 TOTAL_BUDGET = 3_000_000
 RESET_CYCLES = 17
+MOVING_LATENCY = 4_000
 
 
 # CHANNELS
@@ -133,15 +142,25 @@ def case_guards():
 
 def case_moving():
     # The first path arrives one sample later every symbol. Seven windows give
-    # four decisions, each of which steps.
+    # four decisions, each of which steps. Carriers come at the sample rate
+    # 4,000 cycles after the window, so the last six or so pilots of a symbol
+    # and the whole load that follows fall inside the next window's read, and
+    # the buffers must hold them back behind the window reads.
     first = 300
     channel = make_channel(31, 0, drifting_start(first, 0, 1))
     wstart = centred(31, 0, first)
-    segment = Segment(channel, guard=0, wstart=wstart, phase0=2, windows=7)
+    segment = Segment(
+        channel, guard=0, wstart=wstart, phase0=2, fft_latency=MOVING_LATENCY, carrier_period=12, windows=7
+    )
 
     def check(outcomes):
         steps = steps_of(outcomes[0])
         assert all(step > 0 for step in steps[3:]), steps
+        windows = outcomes[0].windows
+        for window, following in zip(windows, windows[1:]):
+            read = (following.begin[1] + OUTPUT_LATENCY_MAX, following.begin[0] + 2048)
+            last_pilot = window.begin[1] + 2048 + MOVING_LATENCY + 12 * LAST_PILOT[window.phase]
+            assert read[0] < last_pilot and last_pilot + LOAD_MAX < read[1], (window.index, read, last_pilot)
 
     return [segment], check
 

@@ -453,6 +453,10 @@ Clock gates (``fwt_clock_gate`` on sg13g2_slgcp_1, test enable
 ``scan_en``) stop each engine outside the load, IFFT and merge phases,
 and the merge and search outside the merge and search phases. The
 sequencer enables a gate one cycle before the gated unit first acts.
+The gates are open while the core reset is asserted, so every gated
+register sees a clock edge during reset. That clears a register whose
+reset was already low at power-up, as in gate-level simulation from a
+random start.
 
 Modes: in ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift``
 group g's clock rises at 10g ns of a 40 ns period, and in ``capture``

@@ -12,6 +12,7 @@ LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(K
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 NETLIST := $(BUILD)/synth/fwt.v
 FLOORPLAN := $(BUILD)/floorplan
+SCAN := $(BUILD)/scan
 PLACE := $(BUILD)/place
 LAYOUT_SCRIPTS := flow/setup.tcl constraints/fwt_func.sdc
 
@@ -19,10 +20,11 @@ LAYOUT_SCRIPTS := flow/setup.tcl constraints/fwt_func.sdc
 UTILIZATION := 0.64
 ASPECT := 1.4
 
-.PHONY: synth floorplan place early check-floorplan picture clean
+.PHONY: synth floorplan scan place early check-floorplan check-scan picture clean
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)/fwt.def
+scan: $(SCAN)/fwt.def
 place: $(PLACE)/fwt.def
 
 # SYNTHESIS
@@ -32,7 +34,8 @@ $(NETLIST): rtl/files.f $(RTL) constraints/fwt_func.sdc tools/synth.tcl
 	grep -h "^cells\|^registers\|^area" $(@D)/reports/results.txt
 
 # FLOORPLAN, PINS AND POWER GRID
-$(FLOORPLAN)/fwt.def: $(NETLIST) flow/floorplan.py flow/pins.py flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS)
+$(FLOORPLAN)/fwt.def: $(NETLIST) flow/floorplan.py flow/pins.py flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+        $(LAYOUT_SCRIPTS)
 	mkdir -p $(@D)
 	python3 flow/floorplan.py --netlist $(NETLIST) --lef $(LEFS) \
 	    --utilization $(UTILIZATION) --aspect $(ASPECT) --tcl $(@D)/outline.tcl --json $(@D)/floorplan.json
@@ -40,10 +43,18 @@ $(FLOORPLAN)/fwt.def: $(NETLIST) flow/floorplan.py flow/pins.py flow/floorplan.t
 	STAGE_DIR=$(@D) NETLIST=$(NETLIST) OUTLINE_TCL=$(@D)/outline.tcl PINS_TCL=$(@D)/pins.tcl \
 	    $(call PNR_RUN,flow/floorplan.tcl) > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
 
-# PLACEMENT
-$(PLACE)/fwt.def: $(FLOORPLAN)/fwt.def flow/place.tcl $(LAYOUT_SCRIPTS)
+# SCAN CHAINS
+# SCAN_GROUP_ORDER=3,0,1,2 shows the stitcher refusing a forbidden crossing.
+$(SCAN)/fwt.def: $(FLOORPLAN)/fwt.def flow/scan.tcl flow/scan_chains.py $(LAYOUT_SCRIPTS)
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) FLOORPLAN_DB=$(FLOORPLAN)/fwt.odb \
+	    $(call PNR_RUN,flow/scan.tcl) > $(@D)/scan.log 2>&1 || (tail -20 $(@D)/scan.log; exit 1)
+	grep "^scan:" $(@D)/scan.log
+
+# PLACEMENT AND GLOBAL ROUTE CHECK
+$(PLACE)/fwt.def: $(SCAN)/fwt.def flow/place.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) SCAN_DB=$(SCAN)/fwt.odb \
 	    $(call PNR_RUN,flow/place.tcl) > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
 	cat $(@D)/reports/slack.txt
 
@@ -55,6 +66,9 @@ check-floorplan: $(PLACE)/fwt.def
 	python3 scripts/check_floorplan.py --floorplan-def $(FLOORPLAN)/fwt.def --def $< --lef $(LEFS) \
 	    --settings flow/floorplan.tcl
 
+check-scan: $(PLACE)/fwt.def
+	python3 scripts/check_scan.py --chains $(SCAN)/chains.json --def $<
+
 # PICTURE
 picture: $(PLACE)/fwt.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(PLACE)/fwt_placed.png openroad -exit flow/picture.tcl > $(PLACE)/picture.log 2>&1
@@ -63,3 +77,6 @@ picture: $(PLACE)/fwt.def
 
 clean:
 	rm -rf $(BUILD)
+
+# LATER STAGES
+-include flow/backend.mk

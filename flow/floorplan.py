@@ -23,14 +23,12 @@ MARGIN_Y = 4 * ROW_HEIGHT
 HALO_PIN = 10.0
 HALO_SIDE = 5.0
 
-# CHANNELS
-# A channel between two columns carries the load ports of about two engines
-# (75 signals each) from band A to band B, plus the step, the register
-# file's controls, the clocks and the resets, which makes about 200 signals.
-# Metal2 and Metal4 give 4.2 tracks an um, of which we count on half, so a
-# channel needs 100 um. The edge gaps carry one branch's samples and get
-# half of that.
-CHANNEL = 100.0
+# SCAN
+# Synthesis maps plain flops, and each is swapped for its scan twin after the
+# floorplan. The outline is sized for the twins, which are 3.84 um wider.
+def scan_twin(master):
+    return master.replace("sg13g2_df", "sg13g2_sdf", 1)
+
 
 SRAM_BB = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 SRAM_IR = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
@@ -117,11 +115,18 @@ def main():
         raise SystemExit(f"floorplan: expected 8, 9 and 1 SRAMs, found {counts}")
     macro_area = sum(sizes[master][0] * sizes[master][1] for master in macros)
     cell_area = 0.0
+    scan_area = 0.0
     flop_area = {"A": 0.0, "B": 0.0, "C": 0.0}
     for master, name in cells:
         if master.startswith("RM_IHPSG13_"):
             continue
         area = sizes[master][0] * sizes[master][1]
+        if master.startswith("sg13g2_df"):
+            twin = scan_twin(master)
+            if twin not in sizes:
+                raise SystemExit(f"floorplan: {master} has no scan twin")
+            scan_area += sizes[twin][0] * sizes[twin][1] - area
+            area = sizes[twin][0] * sizes[twin][1]
         cell_area += area
         if master.startswith("sg13g2_df") or master.startswith("sg13g2_sdf"):
             flop_area[band_of(name)] += area
@@ -131,35 +136,43 @@ def main():
     ir_width, ir_height = sizes[SRAM_IR]
     tw_width = sizes[SRAM_TW][0]
 
-    # COLUMNS
-    # Column c holds BB c and BB c+4 in R1 and R2 and IR c and IR c+4 in R3
-    # and R4. TW sits beside IR1 and MG beside IR5, both at the east end of
-    # column 1, so R3 and R4 have the same columns and every gap lines up.
-    # Each column gets the same slack around its widest group, which makes
-    # the three channels straight through all four rows.
-    pair_gap = 2 * HALO_SIDE
-    groups = [bb_width, ir_width + pair_gap + tw_width, bb_width, bb_width]
-
     # OUTLINE
-    # The outline keeps the aspect ratio and is the larger of the one that
-    # the utilization gives and the one that the macro rows need.
+    # Cells, with the scan twins, and macros fill 64% of a 1.4:1 core. With
+    # the cells measured at 1.41 mm2 and the macros at 3.42 mm2 that is a
+    # core of about 3,252 x 2,325 um.
     target_area = (cell_area + macro_area) / args.utilization
-    width_for_area = math.sqrt(target_area * args.aspect)
-    width_for_rows = sum(groups) + 4 * CHANNEL
-    core_width = snap_up(max(width_for_area, width_for_rows), SITE_WIDTH)
+    core_width = snap_up(math.sqrt(target_area * args.aspect), SITE_WIDTH)
     core_height = snap(core_width / args.aspect, ROW_HEIGHT)
-    bound = "utilization" if width_for_area >= width_for_rows else "macro rows"
-
     die = [0.0, 0.0, round(core_width + 2 * MARGIN_X, 3), round(core_height + 2 * MARGIN_Y, 3)]
     core = [MARGIN_X, MARGIN_Y, round(MARGIN_X + core_width, 3), round(MARGIN_Y + core_height, 3)]
-    slack = (core_width - sum(groups)) / 4
-    widths = [group + slack for group in groups]
-    edges = [core[0]]
-    for width in widths:
-        edges.append(edges[-1] + width)
+
+    # CHANNELS
+    # R1 stands flush with the west and east edges of the core, IHP needing
+    # no tap rows there, so its three gaps share what the four buffers leave:
+    # (3,252 - 4 x 784.48) / 3, about 38 um each.
+    # R2 to R4 have IR1 and TW (and IR5 and MG) side by side in column 1,
+    # 843.28 um with their halos, which is 58.8 um wider than a buffer. R2
+    # and R3 stand back to back, so their gaps must line up, and each of the
+    # three gaps through R2 to R4 is therefore about 18 um. Band A lets the
+    # traffic jog from the gaps of R1 to those of R2. Counting half of the
+    # 4.2 Metal2 and Metal4 tracks an um, 18 um carry about 38 signals, far
+    # fewer than the eight load buses need, so global routing decides.
+    pair_gap = 2 * HALO_SIDE
+    r1_channel = (core_width - 4 * bb_width) / 3
+    lower = [bb_width, ir_width + pair_gap + tw_width, bb_width, bb_width]
+    lower_channel = (core_width - sum(lower)) / 3
+    if lower_channel < 2 * HALO_SIDE:
+        raise SystemExit(f"floorplan: the gaps of R2 to R4 are {lower_channel:.1f} um, closed by the keep-outs")
+    bound = "utilization"
+    r1_edges = [core[0] + snap(column * (bb_width + r1_channel), SITE_WIDTH) for column in range(3)]
+    r1_edges.append(round(core[2] - bb_width, 3))
+    lower_edges = [core[0]]
+    for width in lower[:-1]:
+        lower_edges.append(lower_edges[-1] + width + lower_channel)
 
     def centred(column, width):
-        return snap(edges[column] + (widths[column] - width) / 2 - core[0], SITE_WIDTH) + core[0]
+        x = snap(lower_edges[column] + (lower[column] - width) / 2 - core[0], SITE_WIDTH) + core[0]
+        return min(x, round(core[2] - width, 3))
 
     # ROWS
     # R1 is flush with the north edge of the core and R2 and R3 stand back to
@@ -181,12 +194,12 @@ def main():
     # MACRO SLOTS
     slots = {}
     for column in range(4):
-        slots[f"BB{column}"] = (centred(column, bb_width), r1_y, "R0")
+        slots[f"BB{column}"] = (r1_edges[column], r1_y, "R0")
         slots[f"BB{column + 4}"] = (centred(column, bb_width), r2_y, "MX")
     for column in (0, 2, 3):
         slots[f"IR{column}"] = (centred(column, ir_width), r3_y, "R0")
         slots[f"IR{column + 4}"] = (centred(column, ir_width), r4_y, "MX")
-    left = centred(1, groups[1])
+    left = centred(1, lower[1])
     right = snap(left + ir_width + pair_gap - core[0], SITE_WIDTH) + core[0]
     slots["IR1"] = (left, r3_y, "R0")
     slots["IR5"] = (left, r4_y, "MX")
@@ -201,14 +214,20 @@ def main():
         "C": [core[1], round(r4_y, 3)],
     }
     gaps = []
+    lower_gaps = []
     for column in range(3):
         gaps.append([round(slots[f"BB{column}"][0] + bb_width, 3), slots[f"BB{column + 1}"][0]])
+        west = max(slots[f"BB{column + 4}"][0] + bb_width,
+                   slots["TW"][0] + tw_width if column == 1 else slots[f"IR{column}"][0] + ir_width)
+        east = min(slots[f"BB{column + 5}"][0], slots[f"IR{column + 1}"][0])
+        lower_gaps.append([round(west, 3), round(east, 3)])
     utilization = (cell_area + macro_area) / (core_width * core_height)
 
     geometry = {
         "die": die,
         "core": core,
         "cell_area_um2": round(cell_area, 1),
+        "scan_area_um2": round(scan_area, 1),
         "macro_area_um2": round(macro_area, 1),
         "utilization": round(utilization, 4),
         "aspect": round(core_width / core_height, 4),
@@ -218,6 +237,7 @@ def main():
         "bands": bands,
         "band_shares": {band: round(share, 3) for band, share in shares.items()},
         "channels": gaps,
+        "lower_channels": lower_gaps,
         "slots": {role: list(slot) for role, slot in slots.items()},
     }
     Path(args.json).write_text(json.dumps(geometry, indent=2) + "\n")
@@ -233,13 +253,14 @@ def main():
     lines.append("}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
-    print(f"cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2")
-    print(f"width for the utilization {width_for_area:.1f} um, for the macro rows {width_for_rows:.1f} um")
+    print(f"cells {cell_area / 1e6:.3f} mm2 (scan twins {scan_area / 1e6:.3f} mm2 of it), "
+          f"macros {macro_area / 1e6:.3f} mm2")
     print(f"core {core_width:.2f} x {core_height:.2f} um, set by the {bound}, "
           f"utilization {100 * utilization:.1f}%")
     for band, (low, high) in bands.items():
         print(f"band {band}: {high - low:.1f} um high, {100 * shares[band]:.0f}% of the flops")
     print(f"channels in R1: {', '.join(f'{right - left:.1f}' for left, right in gaps)} um")
+    print(f"channels in R2 to R4: {', '.join(f'{right - left:.1f}' for left, right in lower_gaps)} um")
 
 
 if __name__ == "__main__":

@@ -73,6 +73,11 @@ cut_rows -halo_width_x $halo_side -halo_width_y $halo_pin
 # PINS
 source $::env(PINS_TCL)
 
+# SCAN FLOPS
+# The swap must come before the power grid, which stops the kit's own scan
+# replacement on IHP.
+source flow/scan_swap.tcl
+
 # POWER
 source flow/pdn.tcl
 

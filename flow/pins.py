@@ -85,22 +85,22 @@ def main():
         put(name, "west", HORIZONTAL[index % 2], y)
 
     # NORTH: SAMPLES
-    # Samples cross R1 only through the gaps between its buffers. Branch c
-    # drops through the gap west of column c and branch c + 4 through the
-    # gap east of it, so every branch enters the band next to its own pair
-    # of buffers. smp_valid takes the centre gap.
+    # Samples cross R1 only through the three gaps between its buffers, since
+    # R1 is flush with both edges of the core. Branch c (c + 4) takes a gap
+    # beside its column: the outer columns use the gap next to them, column 1
+    # sends branch 1 west and branch 5 east, column 2 branch 2 west and
+    # branch 6 east. That puts 60, 41 and 60 pins over the gaps, and a 1 um
+    # margin keeps them clear of the buffers' corners.
     r1 = sorted(plan["slots"][f"BB{column}"][0] for column in range(4))
-    gaps = [(core[0], r1[0])]
-    gaps += [(r1[column] + SRAM_BB_WIDTH, r1[column + 1]) for column in range(3)]
-    gaps += [(r1[3] + SRAM_BB_WIDTH, core[2])]
-    gap_pins = {gap: [] for gap in range(5)}
+    gaps = {gap: (r1[gap - 1] + SRAM_BB_WIDTH, r1[gap]) for gap in (1, 2, 3)}
+    branch_gaps = {0: 1, 4: 1, 1: 1, 5: 2, 2: 2, 6: 3, 3: 3, 7: 3}
+    gap_pins = {gap: [] for gap in gaps}
     for branch in range(8):
-        gap = branch if branch < 4 else branch - 3
-        gap_pins[gap] += [f"smp_data[{bit}]" for bit in range(20 * branch + 19, 20 * branch - 1, -1)]
+        gap_pins[branch_gaps[branch]] += [f"smp_data[{bit}]" for bit in range(20 * branch + 19, 20 * branch - 1, -1)]
     gap_pins[2].insert(len(gap_pins[2]) // 2, "smp_valid")
     for gap, names in gap_pins.items():
         left, right = gaps[gap]
-        margin = plan["halo_side"] + 2.0
+        margin = 1.0
         for index, (name, x) in enumerate(zip(names, spread(names, left + margin, right - margin, TRACK_X))):
             put(name, "north", VERTICAL[index % 2], x)
 

@@ -4,25 +4,24 @@ set out $::env(STAGE_DIR)
 set reports $out/reports
 file mkdir $reports
 
-read_db $::env(FLOORPLAN_DB)
+read_db $::env(SCAN_DB)
 read_sdc constraints/fwt_func.sdc
 
 # GLOBAL PLACEMENT
-# Cells take about half of the room that the macros and keep-outs leave, so
-# a target of 0.6 keeps each unit together without crowding the channels.
+# Cells fill about two thirds of the rows that the macros and keep-outs
+# leave. A target of 0.6 still spreads them, and the stitched chains pull
+# each flop back towards the neighbours that it was ordered by.
 global_placement -timing_driven -density 0.60
 write_db $out/global.odb
 
-# PORT BUFFERS
-buffer_ports -buffer_cell sg13g2_buf_4
-
-# ELECTRICAL REPAIR
-# The func constraints hold scan_mode and scan_en by case analysis, and
-# repair leaves the nets of constant ports alone. Both are freed while the
-# nets are repaired, so that scan_en gets a buffer tree that reaches every
-# scan flop and clock gate.
-estimate_parasitics -placement
+# PORT BUFFERS AND ELECTRICAL REPAIR
+# The func constraints hold scan_mode and scan_en by case analysis, and both
+# port buffering and repair leave the nets of constant ports alone. Both are
+# freed until the nets are repaired, so that scan_en gets a port buffer and
+# a tree that reaches every scan flop and clock gate.
 unset_case_analysis [get_ports {scan_mode scan_en}]
+buffer_ports -buffer_cell sg13g2_buf_4
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
@@ -63,3 +62,18 @@ close $table
 # RESULTS
 write_db $out/fwt.odb
 write_def $out/fwt.def
+
+# GLOBAL ROUTE CHECK
+# Metal2 and Metal3 carry the cells' pin access, so they are derated more
+# than the upper layers. The run goes on through overflow, so that its
+# report shows where the channels are short and by how much.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/slack_groute.txt
+report_tns -max -digits 3 >> $reports/slack_groute.txt
+write_db $out/groute.odb

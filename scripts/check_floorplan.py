@@ -12,6 +12,10 @@ ASPECT_TOLERANCE = 0.02
 HALO_PIN = 10.0
 HALO_SIDE = 5.0
 GRID = 0.005
+SITE = 0.48
+# A gap keeps at least 5 um of rows between the two keep-outs beside it, for
+# the repeaters of the nets that cross.
+MIN_GAP = 2 * HALO_SIDE + 5.0
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 ROWS = {
@@ -124,6 +128,8 @@ def main():
             failures.append(text)
 
     # UTILIZATION AND ASPECT
+    # The utilization counts every placed cell, scan flops and repair
+    # buffers included, and the macros, over the core of the floorplan.
     floorplan = Def(args.floorplan_def)
     if not floorplan.rows:
         raise SystemExit("check_floorplan: the floorplan has no rows")
@@ -132,21 +138,24 @@ def main():
     bottom = min(y for _, _, y, _, _ in floorplan.rows)
     top = max(y for _, _, y, _, _ in floorplan.rows) + sizes["sg13g2_inv_1"][1]
     core_area = (right - left) * (top - bottom)
-    unknown = sorted({master for _, master, _ in floorplan.components if master not in sizes})
+    placed = Def(args.placed)
+    unknown = sorted({master for _, master, _ in placed.components if master not in sizes})
     if unknown:
         raise SystemExit(f"check_floorplan: no LEF size for {', '.join(unknown[:5])}")
-    used = sum(sizes[master][0] * sizes[master][1] for _, master, _ in floorplan.components)
+    used = sum(sizes[master][0] * sizes[master][1] for _, master, _ in placed.components)
+    scan = sum(master.startswith("sg13g2_sdf") for _, master, _ in placed.components)
+    plain = sum(master.startswith("sg13g2_df") for _, master, _ in placed.components)
+    check(scan > 0 and plain == 0, f"{scan} scan flops and {plain} plain flops placed")
     utilization = used / core_area
     check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization {100 * utilization:.1f}% of the core, target {100 * UTILIZATION:.0f} +- "
-          f"{100 * UTILIZATION_TOLERANCE:.0f} points")
+          f"utilization {100 * utilization:.1f}% of the core by placed cells and macros, target "
+          f"{100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} points")
     aspect = (right - left) / (top - bottom)
     check(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE and right - left > top - bottom,
           f"core {right - left:.1f} x {top - bottom:.1f} um, aspect {aspect:.3f}, target {ASPECT} +- "
           f"{100 * ASPECT_TOLERANCE:.0f}%, long side east-west")
 
     # MACRO ROWS
-    placed = Def(args.placed)
     srams = [(name, master, where) for name, master, where in placed.components if master.startswith("RM_IHPSG13_")]
     engines = len({re.search(r"g_engine\\?\[(\d+)", name).group(1) for name, _, _ in srams
                    if re.search(r"g_engine\\?\[(\d+)", name)})
@@ -185,21 +194,30 @@ def main():
     check(row_boxes["R3"][0] > row_boxes["R4"][1] + 2 * HALO_PIN, "band B lies between R3 and R4")
     check(row_boxes["R4"][0] > bottom + 2 * HALO_PIN, "band C lies south of R4")
 
-    # The three gaps of R1 must run on through R2, R3 and R4, at least
-    # 50 um wide wherever they cross a row.
-    for column in range(3):
-        low = boxes[f"BB{column}"][2]
-        high = boxes[f"BB{column + 1}"][0]
-        for row, (roles, _, _) in ROWS.items():
-            for west, east in zip(roles, roles[1:]):
-                gap = (max(low, boxes[west][2]), min(high, boxes[east][0]))
-                if gap[1] - gap[0] >= 50.0:
-                    break
-            else:
-                check(False, f"gap {column} of R1 ({low:.1f} to {high:.1f}) is blocked in {row}")
-                break
-        else:
-            check(True, f"gap {column} of R1 ({low:.1f} to {high:.1f}) runs through all four rows")
+    # CHANNELS
+    # R1 is flush with both edges of the core. R2 and R3 stand back to back,
+    # so their gaps must overlap, while band A and band B let the traffic
+    # jog between the gaps of R1, of R2 and R3, and of R4.
+    check(abs(boxes["BB0"][0] - left) < 0.01 and abs(boxes["BB3"][2] - right) < 0.01,
+          "R1 is flush with the west and east edges of the core")
+    columns = {
+        "R1": [["BB0"], ["BB1"], ["BB2"], ["BB3"]],
+        "R2": [["BB4"], ["BB5"], ["BB6"], ["BB7"]],
+        "R3": [["IR0"], ["IR1", "TW"], ["IR2"], ["IR3"]],
+        "R4": [["IR4"], ["IR5", "MG"], ["IR6"], ["IR7"]],
+    }
+    row_gaps = {}
+    for row, groups in columns.items():
+        row_gaps[row] = [(max(boxes[role][2] for role in west), min(boxes[role][0] for role in east))
+                         for west, east in zip(groups, groups[1:])]
+    row_gaps["R2 and R3"] = [(max(upper[0], lower[0]), min(upper[1], lower[1]))
+                             for upper, lower in zip(row_gaps["R2"], row_gaps["R3"])]
+    for row in ("R1", "R2 and R3", "R4"):
+        widths = [high - low for low, high in row_gaps[row]]
+        check(min(widths) >= MIN_GAP, f"gaps through {row}: {', '.join(f'{width:.1f}' for width in widths)} um "
+              f"(at least {MIN_GAP:g})")
+    widths = [high - low for low, high in row_gaps["R1"]]
+    check(max(widths) - min(widths) <= 2 * SITE, "the gaps of R1 are equal within two sites")
 
     # KEEP-OUTS
     site_height = sizes["sg13g2_inv_1"][1]

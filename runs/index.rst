@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Setup figures are at
+slow_1p08V_125C in func, hold at the same corner before the clock tree
+and at fast_1p32V_m40C after it. The records give cause and fix.
+
+===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================
+run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util.      record
+===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================
+1     synthesis    -2.03     -374.9    \-        \-       \-    1.22 mm2    \-         :doc:`r01_synthesis`
+2     placement    +0.880    0         -0.616    \-       \-    1.20 mm2    50.2%      :doc:`r02_placement`
+3     global route +0.725    0         -0.501    21,305   \-    1.41 mm2    64.8%      :doc:`r03_utilization`
+===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

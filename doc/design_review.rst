@@ -141,8 +141,9 @@ Second review
      - Window starts are absolute sample numbers, each Ns plus the
        pending step after the last. The rotation and the loop use the
        running start, the sum of steps modulo 2048, which never jumps.
-     - Bench runs ``moving`` and ``bigsteps`` (the running start wraps
-       past 2,047 in both directions).
+     - Bench runs ``pullin`` (its first step of -64 wraps the running
+       start below zero, to 1,984) and ``moving`` (a step every
+       symbol).
    * - S3
      - After a core reset the FFT array still returned two old symbols,
        and one could arrive after the first new window, taking its

@@ -218,8 +218,11 @@ search   2 MG reads for each of 1,024 positions          2,048 + 2     MG
 total    first load access to last profile read          about 24,160
 ======== =============================================== ============= ===========
 
-Load. Each engine reads words 854 to 996 of its buffer through the
-buffer's arbiter, at the lowest priority, and writes pilot m to IR
+Load. On the sequencer's start each buffer reads its words 854 to 996
+through its own arbiter, at the lowest priority, and streams the
+estimates to its engine one a cycle, in the order m = 0 to 568, as the
+raw 16-bit slots. The stream is 18 nets a branch, because it must cross
+two macro rows (see `Floorplan`_). The engine writes pilot m to IR
 address bitrev10(m), as I = sext(I8) << 7 and Q = sext(Q8) << 7. A slot
 whose valid flag was clear at the start of the load is written as zero.
 The 455 addresses for m = 569 to 1023 are not written. Stage 0 of the

@@ -247,11 +247,9 @@ module fwt #(
   );
 
   // BRANCH BUFFERS
-  logic [7:0]       ld_req;
-  logic [7:0][7:0]  ld_word;
-  logic [7:0]       ld_gnt;
-  logic [7:0][63:0] ld_rdata;
-  logic [7:0]       ld_rvalid;
+  logic [7:0]       ld_start;
+  logic [7:0]       ld_valid;
+  logic [7:0][15:0] ld_data;
 
   for (genvar b = 0; b < 8; b++) begin : g_buffer
     fwt_branch_buffer #(
@@ -274,11 +272,9 @@ module fwt #(
       .pilot_address  (pilot_address),
       .pilot_slot     (pilot_slot),
       .pilot_data     (pilot_data),
-      .ld_req         (ld_req[b]),
-      .ld_word        (ld_word[b]),
-      .ld_gnt         (ld_gnt[b]),
-      .ld_rdata       (ld_rdata[b]),
-      .ld_rvalid      (ld_rvalid[b])
+      .ld_start       (ld_start[b]),
+      .ld_valid       (ld_valid[b]),
+      .ld_data        (ld_data[b])
     );
   end
 
@@ -301,11 +297,9 @@ module fwt #(
     .tw_wdata       (tw_wdata),
     .sym_done       (sym_done),
     .slot_valid     (slot_valid),
-    .ld_req         (ld_req),
-    .ld_word        (ld_word),
-    .ld_gnt         (ld_gnt),
-    .ld_rdata       (ld_rdata),
-    .ld_rvalid      (ld_rvalid),
+    .ld_start       (ld_start),
+    .ld_valid       (ld_valid),
+    .ld_data        (ld_data),
     .step_valid     (step_valid),
     .step           (step),
     .refresh_active (refresh_active),

@@ -26,15 +26,14 @@ module fwt_branch_buffer #(
   input  logic [1:0]  pilot_slot,
   input  logic [15:0] pilot_data,
 
-  // load port of the engine
-  input  logic        ld_req,
-  input  logic [7:0]  ld_word,
-  output logic        ld_gnt,
-  output logic [63:0] ld_rdata,
-  output logic        ld_rvalid
+  // pilot estimates to the engine
+  input  logic        ld_start,
+  output logic        ld_valid,
+  output logic [15:0] ld_data
 );
 
   localparam logic [9:0] PILOT_BASE = 10'd854;
+  localparam logic [7:0] LAST_WORD = 8'd142;
 
   // SAMPLE PACKING
   logic [19:0] sample_input;
@@ -67,6 +66,7 @@ module fwt_branch_buffer #(
   logic [15:0] pilot_pending_data;
   logic        pilot_grant;
   logic        ring_grant;
+  logic        load_grant;
 
   assign pilot_take = pilot_valid && pilot_branch == 3'(BRANCH);
 
@@ -99,6 +99,9 @@ module fwt_branch_buffer #(
   end
 
   // ARBITER
+  logic        load_req;
+  logic [7:0]  req_word;                  // 143 when no load runs
+  logic [1:0]  claimed;                   // granted words not yet being sent
   logic        memory_enable;
   logic        memory_write;
   logic [9:0]  memory_address;
@@ -108,9 +111,9 @@ module fwt_branch_buffer #(
 
   assign pilot_grant = pilot_pending && !window_read;
   assign ring_grant  = ring_pending && !window_read && !pilot_pending;
-  assign ld_gnt      = ld_req && !window_read && !pilot_pending && !ring_pending;
+  assign load_grant  = load_req && !window_read && !pilot_pending && !ring_pending;
 
-  assign memory_enable = window_read || pilot_pending || ring_pending || ld_req;
+  assign memory_enable = window_read || pilot_pending || ring_pending || load_req;
   assign memory_write  = !window_read && (pilot_pending || ring_pending);
 
   always_comb begin
@@ -121,7 +124,7 @@ module fwt_branch_buffer #(
     else if (ring_pending)
       memory_address = ring_address;
     else
-      memory_address = PILOT_BASE + 10'(ld_word);
+      memory_address = PILOT_BASE + 10'(req_word);
   end
 
   always_comb begin
@@ -149,22 +152,92 @@ module fwt_branch_buffer #(
   // clock to output leaves under a nanosecond at the slow corner.
   logic [63:0] read_word;
   logic        load_issued;
+  logic        load_returned;
 
   always_ff @(posedge clk) begin
     read_word <= memory_read_data;
   end
 
+  // A new load drops the reads still in flight, which may belong to a load
+  // that was cleared in the engine but ran on here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_issued <= 1'b0;
-      ld_rvalid   <= 1'b0;
+      load_issued   <= 1'b0;
+      load_returned <= 1'b0;
+    end else if (ld_start) begin
+      load_issued   <= 1'b0;
+      load_returned <= 1'b0;
     end else begin
-      load_issued <= ld_gnt;
-      ld_rvalid   <= load_issued;
+      load_issued   <= load_grant;
+      load_returned <= load_issued;
     end
   end
 
-  assign ld_rdata = read_word;
+  // LOAD STREAM
+  logic [63:0] stash [2];
+  logic        stash_head;
+  logic [1:0]  stash_count;
+  logic [7:0]  send_word;
+  logic [1:0]  send_slot;
+
+  logic        sending;
+  logic        word_start;
+  logic        word_end;
+  logic [1:0]  claimed_next;
+  logic [7:0]  req_word_next;
+
+  assign sending = stash_count != 2'd0;
+  assign word_start = sending && (send_slot == 2'd0);
+  assign word_end = sending && ((send_slot == 2'd3) || (send_word == LAST_WORD));
+  assign claimed_next = claimed + {1'b0, load_grant} - {1'b0, word_start};
+  assign req_word_next = req_word + {7'd0, load_grant};
+
+  // At most two granted words wait to be sent. A word granted after the head starts
+  // arrives no earlier than the edge that frees the head, so two stash entries are enough.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_req    <= 1'b0;
+      req_word    <= LAST_WORD + 8'd1;
+      claimed     <= '0;
+      stash_head  <= 1'b0;
+      stash_count <= '0;
+      send_word   <= '0;
+      send_slot   <= '0;
+      ld_valid    <= 1'b0;
+    end else if (ld_start) begin
+      load_req    <= 1'b1;
+      req_word    <= '0;
+      claimed     <= '0;
+      stash_head  <= 1'b0;
+      stash_count <= '0;
+      send_word   <= '0;
+      send_slot   <= '0;
+      ld_valid    <= 1'b0;
+    end else begin
+      load_req    <= (req_word_next <= LAST_WORD) && (claimed_next < 2'd2);
+      req_word    <= req_word_next;
+      claimed     <= claimed_next;
+      stash_count <= stash_count + {1'b0, load_returned} - {1'b0, word_end};
+      if (word_end) begin
+        stash_head <= ~stash_head;
+        send_word  <= send_word + 8'd1;
+        send_slot  <= 2'd0;
+      end else if (sending) begin
+        send_slot <= send_slot + 2'd1;
+      end
+      ld_valid <= sending;
+    end
+  end
+
+  // a full stash is written at its head in the same edge that frees it
+  always_ff @(posedge clk) begin
+    if (load_returned)
+      stash[stash_head ^ stash_count[0]] <= read_word;
+  end
+
+  always_ff @(posedge clk) begin
+    ld_data <= stash[stash_head][16 * send_slot +: 16];
+  end
 
   // WINDOW SAMPLES
   logic [59:0] window_word_data;
@@ -190,5 +263,7 @@ module fwt_branch_buffer #(
     ring_complete |-> !ring_pending || ring_grant);
   pilot_write_kept : assert property (@(posedge clk) disable iff (!rst_n)
     pilot_take |-> !pilot_pending || pilot_grant);
+  stash_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    !(load_returned && stash_count == 2'd2 && !word_end));
 
 endmodule

@@ -10,11 +10,9 @@ module fwt_engine #(
   input  logic                ld_start,
   input  logic [3:0]          ld_slot_mask,
   input  logic                ld_branch_hi,
-  output logic [NB-1:0]       ld_req,
-  output logic [NB-1:0][7:0]  ld_word,
-  input  logic [NB-1:0]       ld_gnt,
-  input  logic [NB-1:0][63:0] ld_rdata,
-  input  logic [NB-1:0]       ld_rvalid,
+  output logic [NB-1:0]       ld_buffer_start,
+  input  logic [NB-1:0]       ld_valid,
+  input  logic [NB-1:0][15:0] ld_data,
   output logic                ld_done,
 
   input  logic                ifft_start,
@@ -28,8 +26,8 @@ module fwt_engine #(
   output logic                mg_valid
 );
 
-  localparam logic [7:0]  LAST_WORD = 8'd142;
   localparam logic [9:0]  PILOTS = 10'd569;
+  localparam logic [9:0]  LAST_PILOT = 10'd568;
   localparam logic [12:0] LAST_BUTTERFLY = 13'd5119;
 
   typedef enum logic [1:0] {IDLE, LOAD, IFFT, READOUT} mode_t;
@@ -73,7 +71,7 @@ module fwt_engine #(
 
   mode_t mode;
   logic  active;                          // IR of the upper branch with NB = 2
-  logic  port;                            // load port and IR of the branch in work
+  logic  port;                            // buffer and IR of the branch in work
 
   // SRAM PORT
   logic [NB-1:0]  ram_enable;
@@ -109,94 +107,40 @@ module fwt_engine #(
   end
 
   // LOAD
-  logic        load_req;
-  logic [7:0]  req_word;
-  logic [1:0]  claimed;                   // granted words not yet being written
-  logic [63:0] stash [2];
-  logic        stash_head;
-  logic [1:0]  stash_count;
-  logic [7:0]  write_word;
-  logic [1:0]  write_slot;
+  logic [9:0]  load_pilot;
   logic [3:0]  slot_mask;
   logic        load_last;
-
-  logic        gnt_now;
-  logic        rvalid_now;
-  logic [63:0] rdata_now;
-  logic        load_writing;
-  logic        word_start;
-  logic        word_end;
-  logic [1:0]  claimed_next;
-  logic [7:0]  req_word_next;
-  logic [15:0] pilot;
+  logic        load_take;
 
   assign port = (NB == 2) && active;
-  assign gnt_now = load_req && ld_gnt[port];
-  assign rvalid_now = (mode == LOAD) && ld_rvalid[port];
-  assign rdata_now = ld_rdata[port];
-  assign load_writing = (mode == LOAD) && (stash_count != 2'd0);
-  assign word_start = load_writing && (write_slot == 2'd0);
-  assign word_end = load_writing && ((write_slot == 2'd3) || (write_word == LAST_WORD));
-  assign claimed_next = claimed + {1'b0, gnt_now} - {1'b0, word_start};
-  assign req_word_next = req_word + {7'd0, gnt_now};
-  assign pilot = stash[stash_head][16 * write_slot +: 16];
+  assign load_take = (mode == LOAD) && ld_valid[port];
 
-  // At most two granted words wait for their writes. A word granted after the head starts
-  // arrives no earlier than the edge that frees the head, so two stash entries are enough.
+  // The start goes straight through to the buffer, so that its first read
+  // stays in the cycle after ld_start.
   for (genvar k = 0; k < NB; k++) begin : g_ld
-    assign ld_req[k] = load_req && (port == k);
-    assign ld_word[k] = req_word;
+    assign ld_buffer_start[k] = ld_start && ((NB == 1) || (ld_branch_hi == 1'(k)));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_req <= 1'b0;
-      req_word <= '0;
-      claimed <= '0;
-      stash_head <= 1'b0;
-      stash_count <= '0;
-      write_word <= '0;
-      write_slot <= '0;
+      load_pilot <= '0;
       load_last <= 1'b0;
       ld_done <= 1'b0;
     end else if (clear) begin
-      load_req <= 1'b0;
-      stash_count <= '0;
       load_last <= 1'b0;
       ld_done <= 1'b0;
     end else if (ld_start) begin
-      load_req <= 1'b1;
-      req_word <= '0;
-      claimed <= '0;
-      stash_head <= 1'b0;
-      stash_count <= '0;
-      write_word <= '0;
-      write_slot <= '0;
+      load_pilot <= '0;
       load_last <= 1'b0;
       ld_done <= 1'b0;
     end else begin
-      load_req <= (mode == LOAD) && (req_word_next <= LAST_WORD) && (claimed_next < 2'd2);
-      req_word <= req_word_next;
-      claimed <= claimed_next;
-      stash_count <= stash_count + {1'b0, rvalid_now} - {1'b0, word_end};
-      if (word_end) begin
-        stash_head <= ~stash_head;
-        write_word <= write_word + 8'd1;
-        write_slot <= 2'd0;
-      end else if (load_writing) begin
-        write_slot <= write_slot + 2'd1;
+      if (load_take) begin
+        load_pilot <= load_pilot + 10'd1;
       end
-      load_last <= word_end && (write_word == LAST_WORD);
+      load_last <= load_take && (load_pilot == LAST_PILOT);
       if (load_last) begin
         ld_done <= 1'b1;
       end
-    end
-  end
-
-  // a full stash is written at its head in the same edge that frees it
-  always_ff @(posedge clk) begin
-    if (rvalid_now) begin
-      stash[stash_head ^ stash_count[0]] <= rdata_now;
     end
   end
 
@@ -313,10 +257,10 @@ module fwt_engine #(
     next_readout = 1'b0;
     case (mode)
       LOAD: begin
-        next_enable[port] = load_writing;
+        next_enable[port] = load_take;
         next_write = 1'b1;
-        next_address = bitrev10({write_word, write_slot});
-        next_write_data = slot_mask[write_slot] ? pilot_word(pilot) : '0;
+        next_address = bitrev10(load_pilot);
+        next_write_data = slot_mask[load_pilot[1:0]] ? pilot_word(ld_data[port]) : '0;
       end
       IFFT: begin
         if (slot == 2'd3 || slot == 2'd0) begin
@@ -532,7 +476,7 @@ module fwt_engine #(
       |-> (last_writer(read_address, read_stage) + 13'd2 < read_bf));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(rvalid_now && stash_count == 2'd2 && !word_end));
+    !(load_take && load_last));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(write_low && write_power));

@@ -20,11 +20,9 @@ module fwt_refresh #(
   input  logic             sym_done,
   input  logic [3:0]       slot_valid,
 
-  output logic [7:0]       ld_req,
-  output logic [7:0][7:0]  ld_word,
-  input  logic [7:0]       ld_gnt,
-  input  logic [7:0][63:0] ld_rdata,
-  input  logic [7:0]       ld_rvalid,
+  output logic [7:0]       ld_start,
+  input  logic [7:0]       ld_valid,
+  input  logic [7:0][15:0] ld_data,
 
   output logic             step_valid,
   output logic [7:0]       step,
@@ -46,7 +44,7 @@ module fwt_refresh #(
   logic               clear;
   logic [ENGINES-1:0] eng_clk_en;
   logic               ms_clk_en;
-  logic               ld_start;
+  logic               load_start;
   logic [3:0]         ld_slot_mask;
   logic               ld_branch_hi;
   logic [ENGINES-1:0] ld_done;
@@ -90,7 +88,7 @@ module fwt_refresh #(
     .eng_clk_en       (eng_clk_en),
     .ms_clk_en        (ms_clk_en),
     .clear            (clear),
-    .ld_start         (ld_start),
+    .ld_start         (load_start),
     .ld_slot_mask     (ld_slot_mask),
     .ld_branch_hi     (ld_branch_hi),
     .ld_done          (ld_done),
@@ -146,19 +144,15 @@ module fwt_refresh #(
   // ENGINES
   // engine e serves branches e and e + 4 with four engines
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    logic [NB-1:0]       engine_ld_req;
-    logic [NB-1:0][7:0]  engine_ld_word;
-    logic [NB-1:0]       engine_ld_gnt;
-    logic [NB-1:0][63:0] engine_ld_rdata;
-    logic [NB-1:0]       engine_ld_rvalid;
+    logic [NB-1:0]       engine_ld_start;
+    logic [NB-1:0]       engine_ld_valid;
+    logic [NB-1:0][15:0] engine_ld_data;
     logic [NB-1:0][31:0] engine_power;
 
     for (genvar k = 0; k < NB; k++) begin : g_branch
-      assign ld_req[e + ENGINES * k] = engine_ld_req[k];
-      assign ld_word[e + ENGINES * k] = engine_ld_word[k];
-      assign engine_ld_gnt[k] = ld_gnt[e + ENGINES * k];
-      assign engine_ld_rdata[k] = ld_rdata[e + ENGINES * k];
-      assign engine_ld_rvalid[k] = ld_rvalid[e + ENGINES * k];
+      assign ld_start[e + ENGINES * k] = engine_ld_start[k];
+      assign engine_ld_valid[k] = ld_valid[e + ENGINES * k];
+      assign engine_ld_data[k] = ld_data[e + ENGINES * k];
       assign power[e + ENGINES * k] = engine_power[k];
     end
 
@@ -170,27 +164,25 @@ module fwt_refresh #(
     );
 
     fwt_engine #(.NB(NB)) u_engine (
-      .clk          (engine_clk[e]),
-      .clk_mem      (clk_group[e % 4]),
-      .rst_n        (rst_n),
-      .clear        (clear),
-      .ld_start     (ld_start),
-      .ld_slot_mask (ld_slot_mask),
-      .ld_branch_hi (ld_branch_hi),
-      .ld_req       (engine_ld_req),
-      .ld_word      (engine_ld_word),
-      .ld_gnt       (engine_ld_gnt),
-      .ld_rdata     (engine_ld_rdata),
-      .ld_rvalid    (engine_ld_rvalid),
-      .ld_done      (ld_done[e]),
-      .ifft_start   (ifft_start),
-      .tw_cos       (tw_cos),
-      .tw_sin       (tw_sin),
-      .tw_swap      (tw_swap),
-      .ifft_done    (ifft_done[e]),
-      .mg_start     (mg_start),
-      .mg_power     (engine_power),
-      .mg_valid     (power_valid[e])
+      .clk             (engine_clk[e]),
+      .clk_mem         (clk_group[e % 4]),
+      .rst_n           (rst_n),
+      .clear           (clear),
+      .ld_start        (load_start),
+      .ld_slot_mask    (ld_slot_mask),
+      .ld_branch_hi    (ld_branch_hi),
+      .ld_buffer_start (engine_ld_start),
+      .ld_valid        (engine_ld_valid),
+      .ld_data         (engine_ld_data),
+      .ld_done         (ld_done[e]),
+      .ifft_start      (ifft_start),
+      .tw_cos          (tw_cos),
+      .tw_sin          (tw_sin),
+      .tw_swap         (tw_swap),
+      .ifft_done       (ifft_done[e]),
+      .mg_start        (mg_start),
+      .mg_power        (engine_power),
+      .mg_valid        (power_valid[e])
     );
   end
 

@@ -109,7 +109,7 @@ module fwt_sequencer #(
       eng_clk_en <= {ENGINES{engines_on || arm || abort || clear}};
       ms_clk_en <= merge_on || arm || abort || clear;
 
-      // high from the engines' first ld_req, a cycle after ld_start, to the last MG read
+      // high from the buffers' first load read, a cycle after ld_start, to the last MG read
       if (arm || abort) begin
         refresh_active <= 1'b0;
       end else if (ld_start) begin

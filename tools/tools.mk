@@ -10,3 +10,6 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl $(1) $(ENGINES) $(THREADS)
 
 # place and route: $(call PNR_RUN,script) runs one stage script to its end
 PNR_RUN = $(PNR) -exit $(1)
+
+# simulation: four-state run that compiles and runs at once
+FOUR_STATE_SIM = $(SIM) sim --threads 4

@@ -78,5 +78,13 @@ picture: $(PLACE)/fwt.def
 clean:
 	rm -rf $(BUILD)
 
+# SIMULATION CHECKS
+.PHONY: four-state random-start
+four-state:
+	SIM="$(FOUR_STATE_SIM)" tests/four_state.sh
+
+random-start:
+	tests/random_start.sh
+
 # LATER STAGES
 -include flow/backend.mk

@@ -150,25 +150,23 @@ def main():
     # R1 stands flush with the west and east edges of the core, IHP needing
     # no tap rows there, so its three gaps share what the four buffers leave:
     # (3,252 - 4 x 784.48) / 3, about 38 um each.
-    # R2 to R4 have IR1 and TW (and IR5 and MG) side by side in column 1,
-    # 843.28 um with their halos, which is 58.8 um wider than a buffer. R2
-    # and R3 stand back to back, so their gaps must line up, and each of the
-    # three gaps through R2 to R4 is therefore about 18 um. Band A lets the
-    # traffic jog from the gaps of R1 to those of R2. Counting half of the
-    # 4.2 Metal2 and Metal4 tracks an um, 18 um carry about 38 signals, far
-    # fewer than the eight load buses need, so global routing decides.
+    # R2 repeats R1's columns, so its gaps are R1's. R2 and R3 stand back to
+    # back, and the traffic between bands A and B (the load streams, the
+    # step, controls, clocks and resets) can only pass R2 through those
+    # three gaps. R3 therefore keeps out of them: each IR memory lies under
+    # its buffer, IR1 at the west end of column 1 and IR2 at the east end of
+    # column 2, with TW between them at the IR memories' pin edge, where the
+    # traffic of the middle gap passes above and around it. R4 repeats that
+    # with MG between IR5 and IR6.
     pair_gap = 2 * HALO_SIDE
     r1_channel = (core_width - 4 * bb_width) / 3
-    lower = [bb_width, ir_width + pair_gap + tw_width, bb_width, bb_width]
-    lower_channel = (core_width - sum(lower)) / 3
-    if lower_channel < 2 * HALO_SIDE:
-        raise SystemExit(f"floorplan: the gaps of R2 to R4 are {lower_channel:.1f} um, closed by the keep-outs")
+    if r1_channel < 2 * HALO_SIDE:
+        raise SystemExit(f"floorplan: the gaps of R1 and R2 are {r1_channel:.1f} um, closed by the keep-outs")
     bound = "utilization"
     r1_edges = [core[0] + snap(column * (bb_width + r1_channel), SITE_WIDTH) for column in range(3)]
     r1_edges.append(round(core[2] - bb_width, 3))
-    lower_edges = [core[0]]
-    for width in lower[:-1]:
-        lower_edges.append(lower_edges[-1] + width + lower_channel)
+    lower = [bb_width] * 4
+    lower_edges = list(r1_edges)
 
     def centred(column, width):
         x = snap(lower_edges[column] + (lower[column] - width) / 2 - core[0], SITE_WIDTH) + core[0]
@@ -196,16 +194,21 @@ def main():
     for column in range(4):
         slots[f"BB{column}"] = (r1_edges[column], r1_y, "R0")
         slots[f"BB{column + 4}"] = (centred(column, bb_width), r2_y, "MX")
-    for column in (0, 2, 3):
+    for column in (0, 3):
         slots[f"IR{column}"] = (centred(column, ir_width), r3_y, "R0")
         slots[f"IR{column + 4}"] = (centred(column, ir_width), r4_y, "MX")
-    left = centred(1, lower[1])
-    right = snap(left + ir_width + pair_gap - core[0], SITE_WIDTH) + core[0]
-    slots["IR1"] = (left, r3_y, "R0")
-    slots["IR5"] = (left, r4_y, "MX")
+    west = snap(lower_edges[1] + HALO_SIDE - core[0], SITE_WIDTH) + core[0]
+    east = snap(lower_edges[2] + bb_width - HALO_SIDE - ir_width - core[0], SITE_WIDTH) + core[0]
+    middle = snap((west + ir_width + east - tw_width) / 2 - core[0], SITE_WIDTH) + core[0]
+    if east - (west + ir_width) < tw_width + 2 * pair_gap:
+        raise SystemExit("floorplan: TW and MG do not fit between IR1 and IR2")
+    slots["IR1"] = (west, r3_y, "R0")
+    slots["IR5"] = (west, r4_y, "MX")
+    slots["IR2"] = (east, r3_y, "R0")
+    slots["IR6"] = (east, r4_y, "MX")
     # TW is lower than the IR memories, and its pins line up with theirs.
-    slots["TW"] = (right, r3_y, "R0")
-    slots["MG"] = (right, r4_y, "MX")
+    slots["TW"] = (middle, r3_y, "R0")
+    slots["MG"] = (middle, r4_y, "MX")
     slots = {role: (round(x, 3), round(y, 3), orient) for role, (x, y, orient) in slots.items()}
 
     bands = {
@@ -217,10 +220,7 @@ def main():
     lower_gaps = []
     for column in range(3):
         gaps.append([round(slots[f"BB{column}"][0] + bb_width, 3), slots[f"BB{column + 1}"][0]])
-        west = max(slots[f"BB{column + 4}"][0] + bb_width,
-                   slots["TW"][0] + tw_width if column == 1 else slots[f"IR{column}"][0] + ir_width)
-        east = min(slots[f"BB{column + 5}"][0], slots[f"IR{column + 1}"][0])
-        lower_gaps.append([round(west, 3), round(east, 3)])
+        lower_gaps.append([round(slots[f"BB{column + 4}"][0] + bb_width, 3), slots[f"BB{column + 5}"][0]])
     utilization = (cell_area + macro_area) / (core_width * core_height)
 
     geometry = {

@@ -63,6 +63,11 @@ close $table
 write_db $out/fwt.odb
 write_def $out/fwt.def
 
+# SUPPLY CHECK
+# Every cell and macro must reach the grid before routing starts.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # GLOBAL ROUTE CHECK
 # Metal2 and Metal3 carry the cells' pin access, so they are derated more
 # than the upper layers. The run goes on through overflow, so that its

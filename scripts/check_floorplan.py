@@ -174,6 +174,16 @@ def main():
     if len(boxes) != 18:
         return finish(failures)
 
+    # MACRO LEGALITY
+    outside = [role for role, (x0, y0, x1, y1, _, _) in boxes.items()
+               if x0 < left - 1e-6 or x1 > right + 1e-6 or y0 < bottom - 1e-6 or y1 > top + 1e-6]
+    check(not outside, "every SRAM inside the core" + (f" (not {', '.join(sorted(outside))})" if outside else ""))
+    roles = sorted(boxes)
+    overlaps = [f"{a}/{b}" for index, a in enumerate(roles) for b in roles[index + 1:]
+                if boxes[a][0] < boxes[b][2] and boxes[b][0] < boxes[a][2]
+                and boxes[a][1] < boxes[b][3] and boxes[b][1] < boxes[a][3]]
+    check(not overlaps, "no two SRAMs overlap" + (f" ({', '.join(overlaps)})" if overlaps else ""))
+
     core_top = placed.die[3] - (floorplan.die[3] - top)
     row_boxes = {}
     for row, (roles, orient, facing) in ROWS.items():
@@ -203,9 +213,15 @@ def main():
     columns = {
         "R1": [["BB0"], ["BB1"], ["BB2"], ["BB3"]],
         "R2": [["BB4"], ["BB5"], ["BB6"], ["BB7"]],
-        "R3": [["IR0"], ["IR1", "TW"], ["IR2"], ["IR3"]],
-        "R4": [["IR4"], ["IR5", "MG"], ["IR6"], ["IR7"]],
+        "R3": [["IR0"], ["IR1"], ["IR2"], ["IR3"]],
+        "R4": [["IR4"], ["IR5"], ["MG"], ["IR6"], ["IR7"]],
     }
+
+    # TW stands in R3's middle gap at the IR memories' pin edge, and the
+    # traffic of R2's middle gap passes above it.
+    above_tw = row_boxes["R2"][0] - boxes["TW"][3]
+    check(boxes["IR1"][2] < boxes["TW"][0] and boxes["TW"][2] < boxes["IR2"][0] and above_tw >= 150,
+          f"TW lies between IR1 and IR2 with {above_tw:.1f} um free above it (at least 150)")
     row_gaps = {}
     for row, groups in columns.items():
         row_gaps[row] = [(max(boxes[role][2] for role in west), min(boxes[role][0] for role in east))

@@ -1,0 +1,52 @@
+CTS := $(BUILD)/cts
+ROUTE := $(BUILD)/route
+FINAL := $(BUILD)/final
+
+# The layout stages run on a fixed set of cores, one a thread.
+BACKEND_CPUS ?= 0-7
+PINNED := taskset -c $(BACKEND_CPUS)
+
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+.PHONY: cts route final gds check-clocks check-hold-buffers
+
+cts: $(CTS)/fwt.def
+route: $(ROUTE)/fwt.def
+final: $(FINAL)/fwt.def
+gds: $(FINAL)/fwt.gds
+
+# CLOCK TREE
+$(CTS)/fwt.def: $(PLACE)/fwt.def flow/cts.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) PLACE_DB=$(PLACE)/fwt.odb \
+	    $(PINNED) $(call PNR_RUN,flow/cts.tcl) > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+	cat $(@D)/reports/slack.txt
+
+# ROUTING
+$(ROUTE)/fwt.def: $(CTS)/fwt.def flow/route.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) CTS_DB=$(CTS)/fwt.odb \
+	    $(PINNED) $(call PNR_RUN,flow/route.tcl) > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+	cat $(@D)/reports/global_slack.txt $(@D)/reports/slack.txt
+
+# FINAL DATABASE AND GDS
+$(FINAL)/fwt.def: $(ROUTE)/fwt.def flow/final.tcl
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) ROUTE_DB=$(ROUTE)/fwt.odb \
+	    $(call PNR_RUN,flow/final.tcl) > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
+
+$(FINAL)/fwt.gds: $(FINAL)/fwt.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd map_file=$(PLATFORM)/sg13g2.map \
+	    -rd "lef_files=$(TECH_LEF) $(LEFS)" -rd "gds_files=$(CELL_GDS)" > $(@D)/gds.log 2>&1 \
+	    || (tail -20 $(@D)/gds.log; exit 1)
+	tail -1 $(@D)/gds.log
+
+# CHECKS
+check-clocks: $(ROUTE)/fwt.def
+	python3 scripts/check_clocks.py $(CTS)/reports/clock_pins.tsv
+	python3 scripts/check_clocks.py $(ROUTE)/reports/clock_pins.tsv
+
+check-hold-buffers: $(ROUTE)/fwt.def
+	python3 scripts/check_hold_buffers.py --def $(ROUTE)/fwt.def --lef $(LEFS)

@@ -11,4 +11,5 @@ run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util
 1     synthesis    -2.03     -374.9    \-        \-       \-    1.22 mm2    \-         :doc:`r01_synthesis`
 2     placement    +0.880    0         -0.616    \-       \-    1.20 mm2    50.2%      :doc:`r02_placement`
 3     global route +0.725    0         -0.501    21,305   \-    1.41 mm2    64.8%      :doc:`r03_utilization`
+4     global route +0.746    0         -0.515    65       \-    1.41 mm2    64.8%      :doc:`r04_load_stream`
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

@@ -80,3 +80,11 @@ max = 24576
 [[goal]]
 figure = "bench_offset_cycles"
 max = 9
+
+# OUTLINE
+# The die at 64% utilization of the cells and macros placed at RTL freeze
+# (4.966 mm2), 1.4:1, no denser than 66%.
+[[goal]]
+figure = "die_area_um2"
+min = 7694700
+max = 7932500

@@ -258,7 +258,7 @@ module fwt_pilot_tap (
   logic signed [15:0] stage_x [STAGES+1];
   logic signed [15:0] stage_y [STAGES+1];
   logic signed [16:0] stage_z [STAGES+1];
-  logic               stage_valid [STAGES+1];
+  logic [STAGES:0]    stage_valid;           // packed, since readers number an unpacked array's bits in different orders
   logic [2:0]         stage_branch [STAGES+1];
   logic [9:0]         stage_address [STAGES+1];
   logic [1:0]         stage_slot [STAGES+1];

@@ -97,11 +97,3 @@ from = ["core_rst_n"]
 to = ["u_core_reset.first", "u_core_reset.second", "u_core_state.first", "u_core_state.second"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released through the core's synchronizer and the register port's view of it"
-
-# RESTRUCTURED REGISTERS
-# The rtl check finds different next states at the pilot tap's valid
-# pipeline, which the equivalence run with registers free proves equal to
-# the RTL on the same routed netlist.
-[[retimed]]
-registers = ["u_pilot.stage_valid", "u_pilot.pilot_valid"]
-reason = "synthesis restructures the pilot tap's valid pipeline; the routed netlist is proved equal to the RTL with registers free"

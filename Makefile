@@ -17,8 +17,11 @@ PLACE := $(BUILD)/place
 LAYOUT_SCRIPTS := flow/setup.tcl flow/modes.tcl flow/layers.tcl $(wildcard constraints/*.sdc)
 
 # FLOORPLAN TARGETS
+# The core was sized at RTL freeze from the netlist at 64% and 1.4:1, and is
+# fixed since.
 UTILIZATION := 0.64
 ASPECT := 1.4
+CORE_SIZE := 3257.28 2328.48
 
 .PHONY: synth floorplan scan place early check-floorplan check-scan scan-description picture clean
 
@@ -38,7 +41,7 @@ $(FLOORPLAN)/fwt.def: $(NETLIST) flow/floorplan.py flow/pins.py flow/floorplan.t
         $(LAYOUT_SCRIPTS)
 	mkdir -p $(@D)
 	python3 flow/floorplan.py --netlist $(NETLIST) --lef $(LEFS) \
-	    --utilization $(UTILIZATION) --aspect $(ASPECT) --tcl $(@D)/outline.tcl --json $(@D)/floorplan.json
+	    --utilization $(UTILIZATION) --aspect $(ASPECT) --core $(CORE_SIZE) --tcl $(@D)/outline.tcl --json $(@D)/floorplan.json
 	python3 flow/pins.py --netlist $(NETLIST) --floorplan $(@D)/floorplan.json --tcl $(@D)/pins.tcl
 	STAGE_DIR=$(@D) NETLIST=$(NETLIST) OUTLINE_TCL=$(@D)/outline.tcl PINS_TCL=$(@D)/pins.tcl \
 	    $(call PNR_RUN,flow/floorplan.tcl) > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
@@ -113,22 +116,32 @@ scan-shift-self-test: $(FINAL)/fwt.def $(SCAN)/fwt.def
 	    $(BUILD)/scan_shift_self_test
 
 # STATIC IR IN BOTH MODES
-# Shift takes its activity from the scan shift simulation. Both runs scale
-# the dynamic power by 1.25, and only shift is judged here: sign-off's own
-# IR check judges func.
+# Shift takes its activity from the scan shift simulation, func from the
+# annotation that sign-off's power check writes from its simulation of the
+# routed netlist on the workload run. Both scale the dynamic power by 1.25
+# and are judged against 2% of the supply on each rail.
 IR := $(BUILD)/ir
+SIGNOFF_OUT := $(BUILD)/signoff
+WORKLOAD_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 
 .PHONY: ir check-tm2
 ir: $(IR)/ir_shift.rpt $(IR)/ir_func.rpt
 	python3 scripts/check_ir.py --shift $(IR)/ir_shift.rpt --func $(IR)/ir_func.rpt
 
 $(IR)/ir_shift.rpt: $(SHIFT_RUN)/activity.tsv
+$(IR)/ir_func.rpt: $(WORKLOAD_ACTIVITY)
 
+$(WORKLOAD_ACTIVITY):
+	@echo "ir: no workload activity at $@; sign-off's power check writes it" >&2; exit 1
+
+# The IR runs use OpenROAD itself, whose power analysis is the one that
+# sign-off's power check uses (see tools/README.rst).
 $(IR)/ir_%.rpt: $(FINAL)/fwt.def flow/ir.tcl constraints/fwt_%.sdc constraints/fwt_scan.sdc
 	mkdir -p $(@D)
-	IR_MODE=$* STAGE_DIR=$(@D) FINAL_DB=$(FINAL)/fwt.odb TAPS=$(FLOORPLAN)/taps.txt POWER_SCALE=1.25 \
+	IR_MODE=$* STAGE_DIR=$(@D) FINAL_DEF=$(FINAL)/fwt.def TAPS=$(FLOORPLAN)/taps.txt POWER_SCALE=1.25 \
 	    ACTIVITY_FILE=$(if $(filter shift,$*),$(SHIFT_RUN)/activity.tsv) \
-	    $(call PNR_RUN,flow/ir.tcl) > $(@D)/ir_$*.log 2>&1 || (tail -20 $(@D)/ir_$*.log; exit 1)
+	    WORKLOAD_ACTIVITY=$(if $(filter func,$*),$(WORKLOAD_ACTIVITY)) \
+	    openroad -exit flow/ir.tcl > $(@D)/ir_$*.log 2>&1 || (tail -20 $(@D)/ir_$*.log; exit 1)
 
 # TOPMETAL2 SPACING
 check-tm2: $(FINAL)/fwt.gds
@@ -136,12 +149,28 @@ check-tm2: $(FINAL)/fwt.gds
 
 # SIGN-OFF
 # The sign-off command's run in every mode, then the project's own checks.
-# make goes on past a miss, so that every report is written.
-OWN_CHECKS := check-floorplan check-scan check-route check-clocks check-hold-buffers check-tm2 scan-shift ir four-state
+# make goes on past a miss, so that every report is written. The views are
+# built first, since sign-off holds the committed ones to them.
+# SIGNOFF_FLAGS="--record" renews runs/signoff.csv, "--release" applies the
+# release bars.
+OWN_CHECKS := check-floorplan check-scan check-route check-clocks check-hold-buffers check-tm2 \
+    scan-shift ir four-state equiv
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
-signoff: $(FINAL)/fwt.gds
-	signoff run signoff/fwt.toml -j $(THREADS) --out $(BUILD)/signoff; status=$$?; \
+signoff: $(FINAL)/fwt.gds views
+	signoff run signoff/fwt.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k own-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# WORST PATHS
+# Summaries of sign-off's timing reports: setup at slow in func and shift,
+# hold at fast in every mode.
+SLOW := slow_1p08V_125C
+FAST := fast_1p32V_m40C
+
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py $(foreach mode,func shift,$(SIGNOFF_OUT)/timing/$(mode)/$(SLOW)/setup.rpt) \
+	    $(foreach mode,func shift capture,$(SIGNOFF_OUT)/timing/$(mode)/$(FAST)/hold.rpt)

@@ -490,8 +490,20 @@ Floorplan
 
 The outline is a 1.4:1 rectangle, long side east-west, at 64%
 utilization of the core by cells and macros. The macros alone are
-3.42 mm2. The plan assumes about 6.7 mm2 placed, which gives about
-3.83 x 2.74 mm; the outline is fixed from the measured area.
+3.42 mm2. The plan assumed about 6.7 mm2 placed. At RTL freeze the
+synthesized cells, counted at the size of their scan twins, were
+1.43 mm2, so cells and macros came to 4.85 mm2, and at 64% and 1.4:1
+the core came to 3,257.28 x 2,328.48 um on the site and row grid. The
+die adds 32 sites and 4 rows on every side, so that the core's origin
+stays on the Metal2 and Metal3 track grids, and measures 3,288 x
+2,358.72 um (7.755 mm2).
+
+The outline has been fixed since the freeze. The floorplan step takes
+the core size as given and only checks that cells and macros fill no
+more than 66% of it. After placement, the clock tree and repair, cells
+and macros fill about 4.97 mm2, 65.5% of the core. The specification's
+goal on the die area (7.69 to 7.93 mm2) is the die at 64% of that
+placed area with the same aspect, and no denser than 66%.
 
 The SRAMs keep all their pins on one long edge and block Metal1 to
 Metal4. Metal5 runs east-west and TopMetal1 and TopMetal2 carry power,
@@ -527,6 +539,25 @@ straps east-west. The supply enters through five taps a rail on
 TopMetal2, at 15, 50 and 85% of the north edge and 30 and 70% of the
 south edge. Signals use Metal1 to Metal5.
 
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static drop must stay within 2% of the supply on each rail at 1.25
+times the power of the sustained workload in ``func``, and at 1.25
+times the shift power of the scan shift simulation in ``shift``.
+
+The sustained workload is the bench run ``workload``. It drives all
+eight branches at the full 64/7 Msps (one sample strobe every 777/64
+core cycles on average) with the 1/32 guard. That is the peak draw,
+because the shortest symbol starts a refresh most often and keeps the
+engines, the merge and the search busiest. The sign-off command
+simulates the routed netlist on this run for its power check, and our
+functional IR run reads the activity of that simulation, pin by pin.
+Both IR runs scale each cell's internal and switching power by 1.25,
+feed each rail at its five taps and judge the worst pin against 2%.
+In a chip the drop of the chip's grid adds to the block's, so the
+integration notes give the share that the block uses.
+
 Timing budgets
 --------------
 
@@ -543,6 +574,12 @@ Timing budgets
   synthesis, which leaves room for the scan mux, OCV, uncertainty and
   clock gating. Multipliers are pipelined.
 * Ports are timed against the mean clock arrival at their registers.
+  The skew target between the registers of one clock is 0.3 ns at every
+  corner. A port register may lie at most 0.15 ns from the mean
+  arrival. The chip plans its tree with the block's mean insertion
+  delay, so a path between the ports of two blocks sees the offsets of
+  both ends, and two offsets of 0.15 ns in opposite directions add up
+  to the 0.3 ns that the block's own paths are allowed.
 
 RTL freeze
 ----------

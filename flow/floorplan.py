@@ -98,6 +98,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--aspect", type=float, required=True)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="um, the outline fixed at RTL freeze, in place of the sized one")
+    parser.add_argument("--densest", type=float, default=0.66,
+                        help="most cells and macros in a fixed core")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -143,6 +147,17 @@ def main():
     target_area = (cell_area + macro_area) / args.utilization
     core_width = snap_up(math.sqrt(target_area * args.aspect), SITE_WIDTH)
     core_height = snap(core_width / args.aspect, ROW_HEIGHT)
+
+    # FIXED OUTLINE
+    # From the freeze on the core keeps its size, so a later netlist changes
+    # only the utilization, which must stay under the densest allowed.
+    if args.core:
+        core_width, core_height = args.core
+        if snap(core_width, SITE_WIDTH) != core_width or snap(core_height, ROW_HEIGHT) != core_height:
+            raise SystemExit(f"floorplan: core {core_width} x {core_height} um is off the site and row grid")
+        if (cell_area + macro_area) / (core_width * core_height) > args.densest:
+            raise SystemExit(f"floorplan: cells and macros fill over {100 * args.densest:.0f}% "
+                             f"of the fixed core")
     die = [0.0, 0.0, round(core_width + 2 * MARGIN_X, 3), round(core_height + 2 * MARGIN_Y, 3)]
     core = [MARGIN_X, MARGIN_Y, round(MARGIN_X + core_width, 3), round(MARGIN_Y + core_height, 3)]
 
@@ -162,7 +177,7 @@ def main():
     r1_channel = (core_width - 4 * bb_width) / 3
     if r1_channel < 2 * HALO_SIDE:
         raise SystemExit(f"floorplan: the gaps of R1 and R2 are {r1_channel:.1f} um, closed by the keep-outs")
-    bound = "utilization"
+    bound = "fixed outline" if args.core else "utilization"
     r1_edges = [core[0] + snap(column * (bb_width + r1_channel), SITE_WIDTH) for column in range(3)]
     r1_edges.append(round(core[2] - bb_width, 3))
     lower = [bb_width] * 4

@@ -22,13 +22,21 @@ foreach sram $srams {
 }
 
 # DESIGN
-read_db $::env(FINAL_DB)
+# This step runs in OpenROAD, which reads the layout as DEF.
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach sram $srams {
+    read_lef $kit/sg13g2_sram/lef/$sram.lef
+}
+read_def $::env(FINAL_DEF)
 set ::clock_tree_built 1
 read_sdc constraints/fwt_$mode.sdc
 
 # PARASITICS
-set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -for_timing
+define_process_corner -ext_model_index 0 typ
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $out/$mode/fwt.spef
+read_spef $out/$mode/fwt.spef
 
 # DEFAULT ACTIVITY
 # In shift every flop and lockup latch takes a new scan bit on each edge of
@@ -51,10 +59,51 @@ switch $mode {
     }
     func {
         set clock core_clk
-        set_power_activity -global -activity 0.1 -clock $clock
-        set_power_activity -input -activity 0.1 -clock $clock
-        set activity "inputs and unannotated nets 0.1 a cycle of $clock, logic propagated"
+        set activity ""
     }
+}
+
+# WORKLOAD ACTIVITY
+# In func every pin takes its toggle rate and duty from sign-off's simulation
+# of the routed netlist on the sustained workload, the same annotation that
+# its power check reads. Without it the run stops, because a default rate
+# would understate the peak draw. Only the annotation's table is read. Each
+# entry gives transitions a second and the duty, keyed by the pin's name
+# with '.' for '/'.
+if {$mode eq "func"} {
+    set annotation [expr {[info exists ::env(WORKLOAD_ACTIVITY)] ? $::env(WORKLOAD_ACTIVITY) : ""}]
+    if {$annotation eq "" || ![file readable $annotation]} {
+        error "func needs the workload's activity annotation (WORKLOAD_ACTIVITY), not '$annotation'"
+    }
+    namespace eval ::so {}
+    set file [open $annotation]
+    while {[gets $file line] >= 0} {
+        if {[string match {set "::so::activity(*} $line]} {
+            eval $line
+        }
+    }
+    close $file
+    set pins 0
+    set annotated 0
+    foreach pin [get_pins -hierarchical *] {
+        set output [expr {[get_property $pin direction] eq "output"}]
+        incr pins $output
+        set name [string map {\\ {} / .} [get_full_name $pin]]
+        if {![info exists ::so::activity($name)]} continue
+        lassign $::so::activity($name) density duty
+        set_power_activity -pins $pin -density [expr {1e-9 * $density}] -duty $duty
+        incr annotated $output
+    }
+    foreach port [get_ports *] {
+        set name [string map {\\ {} / .} [get_full_name $port]]
+        if {[get_property $port direction] ne "input" || ![info exists ::so::activity($name)]} continue
+        lassign $::so::activity($name) density duty
+        set_power_activity -input_ports $port -density [expr {1e-9 * $density}] -duty $duty
+    }
+    if {$annotated == 0} {
+        error "no pin of the design is annotated by $annotation"
+    }
+    set activity "workload annotation $annotation, $annotated of $pins output pins"
 }
 
 # SIMULATED ACTIVITY
@@ -102,12 +151,16 @@ if {$activity_file ne ""} {
 set scene [sta::cmd_scene]
 lassign [sta::design_power $scene] internal switching leakage total
 set analyzed 0.0
+set macro_power 0.0
 foreach inst [get_cells *] {
     lassign [sta::instance_power $inst $scene] cell_internal cell_switching cell_leakage cell_total
     if {$cell_total <= 0.0} continue
     set power [expr {$scale * ($cell_internal + $cell_switching) + $cell_leakage}]
     set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $inst] getName] -power $power -corner typ
     set analyzed [expr {$analyzed + $power}]
+    if {[get_property $inst ref_name] in $srams} {
+        set macro_power [expr {$macro_power + $cell_total}]
+    }
 }
 
 # SOURCES
@@ -170,13 +223,14 @@ set report [open $out/ir_$mode.rpt w]
 puts $report "Static IR drop, written by flow/ir.tcl"
 puts $report ""
 puts $report [format "%-13s %s" mode $mode]
-puts $report [format "%-13s %s" database $::env(FINAL_DB)]
+puts $report [format "%-13s %s" database $::env(FINAL_DEF)]
 puts $report [format "%-13s %s" corner "typ, supply [format %.2f $supply] V"]
 puts $report [format "%-13s %s" activity $activity]
 puts $report [format "%-13s %s" taps $::env(TAPS)]
 puts $report [format "%-13s %s" "power scale" "$scale on internal and switching power"]
 puts $report [format "%-13s %s" "power (W)" [format "internal %.3e switching %.3e leakage %.3e total %.3e" \
     $internal $switching $leakage $total]]
+puts $report [format "%-13s %s" "macros (W)" [format "%.3e unscaled" $macro_power]]
 puts $report [format "%-13s %s" "analyzed (W)" [format "%.3e" $analyzed]]
 puts $report ""
 puts $report [format "%-5s %8s %11s %10s %14s" rail sources "worst (mV)" "worst (%)" "pin mean (mV)"]

@@ -30,7 +30,7 @@ def main():
     parser.add_argument("report", help="clock_pins.tsv of the cts or route stage")
     parser.add_argument("--max-skew", type=float, default=0.3, help="ns, registers of one clock")
     parser.add_argument("--max-slew", type=float, default=0.15, help="ns, every clock pin")
-    parser.add_argument("--port-window", type=float, default=0.5,
+    parser.add_argument("--port-window", type=float, default=0.15,
                         help="ns, port registers about the mean register arrival")
     parser.add_argument("--sram-offset", type=float, nargs=2, default=[0.6, 1.1],
                         metavar=("LEAST", "MOST"), help="ns, SRAMs ahead of the registers at slow")

@@ -11,7 +11,9 @@ FIELDS = {
     "scale": re.compile(r"^power scale\s+([0-9.]+) "),
     "power": re.compile(r"^power \(W\)\s+.*total ([0-9.eE+-]+)$"),
     "analyzed": re.compile(r"^analyzed \(W\)\s+([0-9.eE+-]+)$"),
+    "activity": re.compile(r"^activity\s+(.+)$"),
 }
+WORKLOAD = re.compile(r"^workload annotation (\S+), (\d+) of (\d+) output pins$")
 ROW = re.compile(r"^(\S+)\s+(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)$")
 
 
@@ -26,7 +28,7 @@ def read_report(path):
         for key, pattern in FIELDS.items():
             found = pattern.match(line)
             if found:
-                figures[key] = found.group(1) if key == "mode" else float(found.group(1))
+                figures[key] = found.group(1) if key in ("mode", "activity") else float(found.group(1))
         found = ROW.match(line)
         if found and found.group(1) in RAILS:
             figures["rails"][found.group(1)] = {
@@ -57,12 +59,20 @@ def judge(mode, path, args):
         faults.append(f"{path}: no power was analyzed")
     if figures["scale"] < args.scale:
         faults.append(f"{mode}: power scaled by {figures['scale']}, less than {args.scale}")
+    if mode == "func":
+        # The functional drop is judged on the sustained workload's own activity.
+        found = WORKLOAD.match(figures["activity"])
+        if not found:
+            faults.append(f"{path}: activity is not the workload's annotation: {figures['activity']}")
+        elif int(found.group(2)) < args.annotated * int(found.group(3)):
+            faults.append(f"func: {found.group(2)} of {found.group(3)} output pins annotated, "
+                          f"under {100.0 * args.annotated:.0f}%")
     for rail, row in figures["rails"].items():
         # The drop of either rail counts against the supply voltage.
         row["worst_pct"] = 100.0 * row["worst_mv"] / (1000.0 * figures["supply"])
         if row["sources"] < args.taps:
             faults.append(f"{mode} {rail}: fed at {row['sources']} taps, not {args.taps}")
-        if mode == "shift" and row["worst_pct"] > args.limit:
+        if row["worst_pct"] > args.limit:
             faults.append(f"{mode} {rail}: worst drop {row['worst_mv']:.2f} mV is "
                           f"{row['worst_pct']:.2f}% of the supply, over {args.limit}%")
     return figures, faults
@@ -72,8 +82,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--shift", required=True, help="IR report of the shift mode")
     parser.add_argument("--func", required=True, help="IR report of the functional mode")
-    parser.add_argument("--limit", type=float, default=2.0, help="percent of the supply, shift mode")
-    parser.add_argument("--scale", type=float, default=1.25, help="least power scale of the shift run")
+    parser.add_argument("--limit", type=float, default=2.0, help="percent of the supply, either mode")
+    parser.add_argument("--scale", type=float, default=1.25, help="least power scale of either run")
+    parser.add_argument("--annotated", type=float, default=0.95,
+                        help="least share of output pins that the workload annotates")
     parser.add_argument("--taps", type=int, default=5, help="taps each rail must be fed at")
     args = parser.parse_args()
 
@@ -93,7 +105,8 @@ def main():
     if faults:
         print("ir: FAIL")
         return 1
-    print(f"ir: PASS, shift-mode drop within {args.limit}% of the supply on every rail")
+    print(f"ir: PASS, drop within {args.limit}% of the supply on every rail in shift and func, "
+          f"at {args.scale} times the power")
     return 0
 
 

@@ -56,7 +56,9 @@ run_step hold-buffers hold_buffer_area make check-hold-buffers
 # ROUTED NETLIST AND LAYOUT
 run_step equiv "" make equiv
 run_step scan-shift scan_shift_simulation make scan-shift
-run_step ir shift_ir_drop make ir
+# The functional IR run reads the activity of sign-off's workload simulation.
+run_step workload "" signoff run signoff/fwt.toml -j 8 --only power --out build/fwt/signoff
+run_step ir ir_drop make ir
 run_step tm2 tm2_spacing make check-tm2
 
 # OWN CHECKS ON BAD INPUTS

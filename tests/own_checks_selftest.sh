@@ -282,10 +282,10 @@ for corner, arrival in (("slow", "late"), ("fast", "early")):
     latest = max(plain, key=lambda index: float(value(rows[index], arrival)))
     save(f"register_late_{corner}", changed(latest, arrival, float(value(rows[latest], arrival)) + 0.5))
 
-# port register 0.55 ns after the mean arrival
+# port register 0.18 ns after the mean arrival
 ports = select("core_clk", "slow", "register", "1")
 nearest = min(ports, key=lambda index: abs(float(value(rows[index], "late")) - mean))
-save("port_register", changed(nearest, "late", mean + 0.55))
+save("port_register", changed(nearest, "late", mean + 0.18))
 
 # one clock pin slew raised to 0.2 ns
 save("slew", changed(slow_registers[0], "slew", 0.2))

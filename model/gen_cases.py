@@ -204,21 +204,27 @@ def case_commit():
 
 
 def case_pullin():
-    # Four segments of four windows. Each shows its first step, which must be
-    # the full 64 towards the centred start. Ten windows a segment would cost
-    # about 1,170,000 cycles and still not show the loop settle, which takes
-    # dozens of symbols from 330 samples and is checked by check_model.py.
+    # Four segments, each of which shows its first step, the full 64 towards
+    # the centred start. The first step of -64 wraps the running start below
+    # zero to 1,984 and commits during window 4, so it first applies to window
+    # 5. The first segment runs seven windows, so that refreshes 5 and 6 load
+    # pilots rotated after the wrap. The others stop at four windows. Ten
+    # windows a segment would cost about 1,170,000 cycles and still not show
+    # the loop settle, which takes dozens of symbols from 330 samples and is
+    # checked by check_model.py.
     first = 400
     base = centred(61, 0, first)
     segments = []
     offsets = (330, -330, 170, -170)
-    for offset, phase0 in zip(offsets, (0, 1, 2, 3)):
+    for offset, phase0, windows in zip(offsets, (0, 1, 2, 3), (7, 4, 4, 4)):
         channel = make_channel(61, 0, static_start(first, 0))
-        segments.append(Segment(channel, guard=0, wstart=base + offset, phase0=phase0, windows=4))
+        segments.append(Segment(channel, guard=0, wstart=base + offset, phase0=phase0, windows=windows))
 
     def check(outcomes):
         for offset, outcome in zip(offsets, outcomes):
             assert steps_of(outcome)[3] == (-64 if offset > 0 else 64), steps_of(outcome)
+        running_starts = [window.running_start for window in outcomes[0].windows]
+        assert running_starts[5:] == [1984, 1920], running_starts
 
     return segments, check
 

@@ -87,6 +87,12 @@ picture: $(PLACE)/fwt.def
 clean:
 	rm -rf $(BUILD)
 
+# HELD WORDS
+# The words beside the register port's handshake have no reset.
+.PHONY: check-held-words
+check-held-words:
+	python3 scripts/check_held_words.py
+
 # SIMULATION CHECKS
 .PHONY: four-state random-start
 four-state:
@@ -154,7 +160,7 @@ check-tm2: $(FINAL)/fwt.gds
 # SIGNOFF_FLAGS="--record" renews runs/signoff.csv, "--release" applies the
 # release bars.
 OWN_CHECKS := check-floorplan check-scan check-route check-clocks check-hold-buffers check-tm2 \
-    scan-shift ir four-state equiv
+    check-held-words scan-shift ir four-state equiv
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks

@@ -39,6 +39,7 @@ run_step cases "" bash -c 'python3 model/gen_cases.py && python3 model/gen_cases
 run_step bench "" signoff run signoff/fwt.toml -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff"
 run_step engines4 "" env BUILD_DIR="$out/engines4" tests/run_bench.sh engines4
 run_step four-state "" make four-state
+run_step held-words "" make check-held-words
 
 # FLOW
 # The full-size flow through detailed routing. The route check fails on a

@@ -97,3 +97,70 @@ from = ["core_rst_n"]
 to = ["u_core_reset.first", "u_core_reset.second", "u_core_state.first", "u_core_state.second"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released through the core's synchronizer and the register port's view of it"
+
+# FAULTS
+# One deliberate bug for each serious case of the design review that a
+# bench run covers, named by the review case.
+# R1: pilot slots rotated by the last start issued, not their own symbol's
+[[fault]]
+patch = "tests/faults/r1_rotation_last_start.patch"
+fails = "bench"
+
+# R2: a committed step reloads the window read at once
+[[fault]]
+patch = "tests/faults/r2_start_loaded_in_read.patch"
+fails = "bench"
+
+# R3: the trigger held during a refresh is lost
+[[fault]]
+patch = "tests/faults/r3_held_trigger_lost.patch"
+fails = "bench"
+
+# R3: a lost trigger does not set OVERRUN
+[[fault]]
+patch = "tests/faults/r3_overrun_not_set.patch"
+fails = "bench"
+
+# R5: the loop error loses its sign, so the pull-in range is one-sided
+[[fault]]
+patch = "tests/faults/r5_error_unsigned.patch"
+fails = "bench"
+
+# R6: invalid profiles are merged instead of adding zero
+[[fault]]
+patch = "tests/faults/r6_invalid_profile_merged.patch"
+fails = "bench"
+
+# S1: pilot rotation about carrier 0 instead of the band centre
+[[fault]]
+patch = "tests/faults/s1_rotation_about_k.patch"
+fails = "bench"
+
+# S2: the loop's running start wraps below zero by Ns, not modulo 2048
+[[fault]]
+patch = "tests/faults/s2_loop_start_wrap_ns.patch"
+fails = "bench"
+
+# S2: the rotation's running start wraps below zero by Ns, not modulo 2048
+[[fault]]
+patch = "tests/faults/s2_rotation_start_wrap_ns.patch"
+fails = "bench"
+
+# S3: a symbol that finds the start queue empty is kept
+[[fault]]
+patch = "tests/faults/s3_empty_queue_kept.patch"
+fails = "bench"
+
+# S4: the core's reset clears the register port's held request word
+[[fault]]
+patch = "tests/faults/s4_held_word_core_reset.patch"
+fails = "bench"
+
+# S4: reg_rst_n clears the held request word that the core still reads.
+# The bench passes it, since at zero delay the cleared word is a read of
+# CTRL, which a reset in flight may leave undone. The held-word check of
+# the RTL catches it.
+[[fault]]
+patch = "tests/faults/s4_held_word_reg_reset.patch"
+command = "python3 scripts/check_held_words.py"
+says = "held words: FAIL"

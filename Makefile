@@ -160,7 +160,7 @@ check-tm2: $(FINAL)/fwt.gds
 # SIGNOFF_FLAGS="--record" renews runs/signoff.csv, "--release" applies the
 # release bars.
 OWN_CHECKS := check-floorplan check-scan check-route check-clocks check-hold-buffers check-tm2 \
-    check-held-words scan-shift ir four-state equiv
+    check-held-words scan-shift ir four-state equiv views-check
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks

@@ -45,11 +45,13 @@ foreach sram $srams {
 read_db $::env(FINAL_DB)
 
 # ABSTRACT AND NETLISTS
-# Every layer that the block uses is closed over the whole die. The supply
-# pins are the TopMetal2 straps of the core grid. The fill cells, which
-# outnumber the logic, stay in the power-aware netlist only.
+# Every layer that the block uses is closed over the whole die. The abstract
+# goes to router/, where the supply pins are still the TopMetal2 straps of
+# the core grid, and the flow cuts them down to the taps. The fill cells,
+# which outnumber the logic, stay in the power-aware netlist only.
 if {$view eq "layout"} {
-    write_abstract_lef -bloat_occupied_layers $out/fwt.lef
+    file mkdir $out/router
+    write_abstract_lef -bloat_occupied_layers $out/router/fwt.lef
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $out/fwt.v
     write_verilog -include_pwr_gnd $out/fwt_pg.v
     exit
@@ -75,9 +77,10 @@ if {$view in {func shift capture}} {
 # TIMING MODEL
 # The model is written from a copy of the func constraints without the input
 # driving cell, which would otherwise be counted into every arc from the
-# clock port.
+# clock port. It goes to router/ for the flow to replace its first line.
 read_sdc $::env(MODEL_SDC)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_spef $out/fwt_$view.spef
-write_timing_model -corner $view -library_name fwt_$view $out/fwt_$view.lib
+file mkdir $out/router
+write_timing_model -corner $view -library_name fwt_$view $out/router/fwt_$view.lib

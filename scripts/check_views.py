@@ -8,6 +8,7 @@ DESIGN = "fwt"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal2"
 CLOCK_TO_OUTPUT = {"rising_edge", "falling_edge"}
+GENERATOR = "make views (flow/views.tcl)"
 
 TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\s*\n|("(?:[^"\\]|\\.)*")|([{}();:,])|([^\s{}();:,"]+)', re.S)
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;")
@@ -229,6 +230,18 @@ def check_files(views, corners, modes):
             failures.append("fwt.gds: no GDSII header")
     if not tail(views / "fwt.gds").rstrip(b"\x00").endswith(b"\x00\x04\x04"):
         failures.append("fwt.gds: no end of library")
+
+    # FIRST LINES
+    # The committed LEF and Liberty name the flow that made them, never the
+    # writer's own line.
+    heads = {"fwt.lef": f"# {GENERATOR}"}
+    heads.update({f"fwt_{corner}.lib": f"/* {GENERATOR} */" for corner in corners})
+    for name, head in heads.items():
+        text = (views / name).read_text()
+        if text.split("\n", 1)[0] != head:
+            failures.append(f"{name}: first line is not '{head}'")
+        if "generated-by" in text:
+            failures.append(f"{name}: still holds a 'generated-by' line")
 
     lef = (views / "fwt.lef").read_text()
     for text in (f"MACRO {DESIGN}", "CLASS BLOCK", "OBS", f"END {DESIGN}", "END LIBRARY"):

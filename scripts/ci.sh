@@ -62,6 +62,13 @@ run_step workload "" signoff run signoff/fwt.toml -j 8 --only power --out build/
 run_step ir ir_drop make ir
 run_step tm2 tm2_spacing make check-tm2
 
+# HAND-OFF VIEWS
+# Built from the final database, read back, timed against flat timing, and
+# held to the committed copies.
+run_step views "" make views
+run_step views-check "" make views-check
+run_step rebuilt "" signoff run signoff/fwt.toml --only rebuilt --out "$out/rebuilt"
+
 # OWN CHECKS ON BAD INPUTS
 run_step own-checks-selftest "" env BUILD_DIR="$out/own_checks_selftest" tests/own_checks_selftest.sh
 run_step route-selftest "" tests/check_route_selftest.sh
@@ -69,6 +76,7 @@ run_step ir-selftest "" env BUILD_DIR="$out/ir_selftest" tests/check_ir_selftest
 run_step tm2-selftest "" env BUILD_DIR="$out/tm2_selftest" tests/check_tm2_selftest.sh
 run_step scan-shift-selftest "" make scan-shift-self-test
 run_step equiv-selftest "" make equiv-selftest
+run_step views-selftest "" make views-self-test
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

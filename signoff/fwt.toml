@@ -98,6 +98,26 @@ to = ["u_core_reset.first", "u_core_reset.second", "u_core_state.first", "u_core
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released through the core's synchronizer and the register port's view of it"
 
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models, which make views writes from
+# the final database.
+[[rebuilt]]
+committed = "views/fwt.lef"
+built = "$build/views/fwt.lef"
+
+[[rebuilt]]
+committed = "views/fwt_slow.lib"
+built = "$build/views/fwt_slow.lib"
+
+[[rebuilt]]
+committed = "views/fwt_typ.lib"
+built = "$build/views/fwt_typ.lib"
+
+[[rebuilt]]
+committed = "views/fwt_fast.lib"
+built = "$build/views/fwt_fast.lib"
+
 # FAULTS
 # One deliberate bug for each serious case of the design review that a
 # bench run covers, named by the review case.

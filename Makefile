@@ -158,7 +158,7 @@ check-tm2: $(FINAL)/fwt.gds
 # make goes on past a miss, so that every report is written. The views are
 # built first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS="--record" renews runs/signoff.csv, "--release" applies the
-# release bars.
+# release bars. Sign-off takes one or the other in a run, never both.
 OWN_CHECKS := check-floorplan check-scan check-route check-clocks check-hold-buffers check-tm2 \
     check-held-words scan-shift ir four-state equiv views-check
 SIGNOFF_FLAGS ?=

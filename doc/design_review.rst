@@ -13,13 +13,14 @@ First review
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 24
+   :widths: 4 28 7 24 22 15
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Release run
    * - R1
      - Pilot slots of one word come from four symbols with different
        window starts. After a 1-sample move, about 45% of the energy sat
@@ -29,7 +30,9 @@ First review
      - The pilot tap rotates every estimate to a common time axis by the
        running start of its symbol, kept in a queue of issued starts.
      - Bench run ``moving`` (a step every symbol, checked against the
-       model); the model's own check that no ghost appears at 256 taps.
+       model); the model's own check that no ghost appears at 256
+       taps; fault ``r1_rotation_last_start``.
+     - moving passes; the fault fails moving.
    * - R2
      - The commit can fall inside a window read. With a 2,048-cycle
        burst, 4,000 cycles of FFT latency and a 1/8 guard the pointer
@@ -39,9 +42,11 @@ First review
      - A pending step at the window controller, taken only when a window
        begins. The running start includes every committed step, so the
        loop never applies one twice.
-     - Bench run ``commit`` (FFT latency chosen to commit inside a read),
-       with the bench's check that every window holds consecutive
-       samples and starts where the rule puts it.
+     - Bench run ``commit`` (FFT latency chosen to commit inside a
+       read), with the bench's check that every window holds
+       consecutive samples and starts where the rule puts it; fault
+       ``r2_start_loaded_in_read``.
+     - commit passes; the fault fails guards, bigsteps and commit.
    * - R3
      - The trigger interval shrinks by 109 cycles with the pilot phase
        and by 12.14 cycles a sample of backward step. At a 1/32 guard a
@@ -51,7 +56,11 @@ First review
        cycles against a refresh of about 24,170. A trigger during a
        refresh is held one deep, a lost one sets OVERRUN.
      - Bench run ``bigsteps`` (steps of 64 both ways at 1/32, no
-       refresh lost, OVERRUN stays 0).
+       refresh lost, OVERRUN stays 0) and run ``regs`` (a lost
+       trigger sets OVERRUN); faults ``r3_held_trigger_lost`` and
+       ``r3_overrun_not_set``.
+     - both runs pass; both faults fail regs (the first one by the
+       RTL's queue assertion).
    * - R4
      - ``refresh_cycles`` and ``offset_cycles`` ran between internal
        events, so a bench at the ports could measure only their sum.
@@ -60,15 +69,18 @@ First review
        defined at the ports.
      - Bench run ``workload`` prints both figures; sign-off goals on
        them.
+     - 24,152 refresh and 7 offset cycles, goals met.
    * - R5
      - The profile repeats every 682.7 samples. From an arbitrary start
        two thirds of starts settled on an alias 683 samples away.
      - high
      - The first start is written by the receiver's acquisition, which
        the integration notes require to be within 341 samples.
-     - Bench run ``pullin`` (starts off by up to 330 samples). The model
-       shows that a start 683 samples off is not corrected. This stays a
-       stated limitation.
+     - Bench run ``pullin`` (starts off by up to 330 samples); fault
+       ``r5_error_unsigned``. The model shows that a start 683
+       samples off is not corrected. This stays a stated limitation.
+     - pullin passes; the fault fails workload, pullin and five more
+       runs.
    * - R6
      - After a reset the first loads read unwritten pilot slots and
        never computed profiles, so a random memory fill steered the
@@ -79,7 +91,9 @@ First review
        profile is valid, and window 0 waits for its last sample.
      - Bench run ``reset``; gate-level runs of sign-off from random
        fills; the four-state run (``make four-state``), in which no
-       control output is unknown after reset.
+       control output is unknown after reset; fault
+       ``r6_invalid_profile_merged``.
+     - all pass; the fault fails every case run.
    * - R7
      - A lockup latch loses a bit from group 0 to 3 and repeats one from
        group 3 to 0, and static timing passes both.
@@ -87,10 +101,13 @@ First review
      - Chains cross only from group g to g+1, with the latch on the
        launching clock. The stitching script rejects any other
        crossing.
-     - The scan shift simulation of the routed netlist
-       (``make scan-shift``), which checks every ``scan_out`` bit and
-       every flop's place in all 16 chains, and a stitch run made to
-       fail on a forbidden crossing (``SCAN_GROUP_ORDER=3,0,1,2``).
+     - The scan shift simulation of the routed netlist (``make scan-
+       shift``), which checks every ``scan_out`` bit and every flop's
+       place in all 16 chains, its self-test, and a stitch run made
+       to fail on a forbidden crossing
+       (``SCAN_GROUP_ORDER=3,0,1,2``).
+     - scan shift passes; its self-test fails both bad chain
+       descriptions.
    * - R8
      - With ``scan_out`` free in ``func`` and functional ports free in
        the test modes, check_setup listed unconstrained ports in every
@@ -98,7 +115,9 @@ First review
      - medium
      - Every port has a budget in every mode: scan ports 4.5 ns in
        ``func``, all ports 10 ns in ``shift`` and ``capture``.
-     - ``signoff run --early`` in all three modes, in CI.
+     - ``signoff run --early`` in all three modes, in CI, and sign-
+       off's constrained check.
+     - constrained passes in every mode.
    * - R9
      - 1,576 SRAM input nets need up to 0.93 ns of hold at slow, and one
        delay cell per net fell short at both corners, for about 2,900
@@ -106,23 +125,26 @@ First review
      - medium
      - Only the SRAMs' clock pins are clocked early, by about 0.8 ns at
        slow, so the inputs' negative setup absorbs the offset.
-     - Hold-buffer area check on every routed layout
-       (``make check-hold-buffers``) and the SRAM clock offsets of
-       ``make check-clocks``. Run 5: SRAM clocks 0.63 to 0.95 ns early at
-       slow, hold buffers 0.74% of the cell area.
+     - Hold-buffer area check on every routed layout (``make check-
+       hold-buffers``) and the SRAM clock offsets of ``make check-
+       clocks``.
+     - hold buffers 0.74% of the cell area; SRAM clocks 0.69 to 1.02
+       ns early at slow.
+
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 24
+   :widths: 4 28 7 24 22 15
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Release run
    * - S1
      - The plan rotated carrier k by 2 pi k D / 2048. Carrier k lies
        k - 852 spacings from the band centre, so after a 1-sample move
@@ -134,8 +156,10 @@ Second review
        from a channel with the true k - 852 dependence, not from the
        rotation formula.
      - The model's check against a moving start, and its deliberate
-       variant with k in place of k - 852, which must fail. Bench run
-       ``moving``.
+       variant with k in place of k - 852, which must fail; bench run
+       ``moving``; fault ``s1_rotation_about_k``.
+     - moving passes; the fault fails workload, moving and four more
+       runs.
    * - S2
      - The window start had no defined wrap. At a 1/32 guard a start at
        2,111 stepped by +1 became 0, so the next window began 1 sample
@@ -146,8 +170,12 @@ Second review
        pending step after the last. The rotation and the loop use the
        running start, the sum of steps modulo 2048, which never jumps.
      - Bench runs ``pullin`` (its first step of -64 wraps the running
-       start below zero, to 1,984) and ``moving`` (a step every
-       symbol).
+       start below zero, to 1,984, and refreshes 5 and 6 load pilots
+       rotated after the wrap) and ``moving`` (a step every symbol);
+       faults ``s2_loop_start_wrap_ns`` and
+       ``s2_rotation_start_wrap_ns``.
+     - both runs pass; the faults fail guards, pullin and reset, and
+       pullin.
    * - S3
      - After a core reset the FFT array still returned two old symbols,
        and one could arrive after the first new window, taking its
@@ -158,8 +186,13 @@ Second review
        cycles of its window. A symbol whose first pilot finds the queue
        empty is discarded, and window 0 begins at least 24,860 cycles
        after the arm.
-     - Bench run ``reset`` (core reset in mid-traffic with symbols in
-       flight, followed by steps that a slipped queue would corrupt).
+     - Bench runs ``guards`` and ``pullin``, in which symbols of the
+       last arm are still in the FFT array when the new one starts;
+       fault ``s3_empty_queue_kept``. The ``reset`` run does not
+       cover this case, since its twiddle reload after the core reset
+       outlasts the symbols in flight.
+     - both runs pass; the fault fails guards and pullin, and passes
+       reset.
    * - S4
      - ``reg_rst_n`` alone cleared the held address, data and write flag
        while the core still saw the synchronized request, so the core
@@ -169,8 +202,15 @@ Second review
        reset and change only when a transfer starts. Each reset lasts at
        least four ``reg_clk`` periods, longer than the other side's
        synchronizer and access.
-     - Bench run ``reset`` (each reset in each cycle of a transfer, with
-       the allowed outcomes checked).
+     - Bench run ``reset`` (each reset in each cycle of a transfer,
+       with the allowed outcomes checked) and the held-word check of
+       the RTL (``make check-held-words``); faults
+       ``s4_held_word_core_reset`` and ``s4_held_word_reg_reset``.
+       The bench cannot see the second fault, since at zero delay the
+       cleared word is a read of CTRL, which a reset in flight may
+       leave undone.
+     - reset and the held-word check pass; the first fault fails
+       reset, the second fails the held-word check and no bench run.
    * - S5
      - The 24,576-cycle refresh held only the memory accesses, so the
        pipeline latencies at the phase changes (about 13 cycles) did
@@ -181,3 +221,4 @@ Second review
        24,160 cycles.
      - Bench run ``workload`` and the sign-off goal on
        ``bench_refresh_cycles``.
+     - 24,152 cycles against 24,576.

@@ -39,14 +39,199 @@ Start-up sequence
    steps after the refresh of the fourth symbol, and that step reaches a
    window about two symbols later.
 
-Clocks, resets and test
------------------------
+Outline and pins
+----------------
 
-``core_clk`` and ``reg_clk`` enter on the south edge. In test modes
-``scan_mode`` selects the four shift clocks ``scan_clk[3:0]`` at the
-roots of the four clock groups and bypasses the reset synchronizers.
-``scan_mode`` is static and must be 0 in functional operation.
+The block is a 3,288 x 2,358.72 um rectangle (7.755 mm2), long side
+east-west, with its origin at the lower left. The core sits 15.36 um
+inside the west and east edges and 15.12 um inside the north and south
+edges. Every pin is a 0.3 x 1 um rectangle at the die edge.
+Neighbouring pins alternate between two layers, so each layer carries
+every second pin.
 
-The register port is the only crossing. Its request and acknowledge are
-levels through two-flop synchronizers, so the chip-level timing needs no
-relation between the two clocks.
+===== ======================================= ================ ===================
+edge  ports, in order                         layers           span (um)
+===== ======================================= ================ ===================
+west  ``win_valid``, ``win_first``,           Metal3, Metal5   y 1,616.6-1,785.8
+      ``win_data[159:0]``, ``win_refresh``,
+      ``win_update``
+west  ``fft_in[205:0]``                       Metal3, Metal5   y 1,786.7-1,993.3
+east  ``fft_out[205:0]``, level with          Metal3, Metal5   y 1,786.7-1,993.3
+      ``fft_in``
+north ``smp_data[159:0]``, ``smp_valid``      Metal2, Metal4   x 800.6-2,487.4
+      at x 1,644.0
+south ``reg_req``, ``reg_we``,                Metal2, Metal4   x 1,459.7-1,598.0
+      ``reg_addr``, ``reg_wdata``,
+      ``reg_rdata``, ``reg_ack``
+south ``reg_rst_n``, ``reg_clk``,             Metal4           x 1,621.0-1,667.0
+      ``core_clk``, ``core_rst_n``
+south ``scan_mode``, ``scan_en``,             Metal2, Metal4   x 1,690.1-1,761.1
+      ``scan_clk[3:0]``, ``scan_in[15:0]``,
+      ``scan_out[15:0]``
+===== ======================================= ================ ===================
+
+The exact positions are in the abstract, ``views/fwt.lef``.
+
+Keep-outs
+---------
+
+The abstract obstructs Metal1 to Metal5, TopMetal1 and TopMetal2 over
+the whole block, apart from the supply taps, so the chip routes nothing
+across it. The block's TopMetal2 straps are 10 um wide and run
+east-west, and they end 15.36 um inside the west and east edges. The
+outermost straps lie 22.6 um inside the south edge and 26.1 um inside
+the north edge. The kit's TM2.bR rule asks for 5 um between TopMetal2
+lines that run side by side for over 50 um where one is wider than
+5 um. A chip line outside the block therefore keeps that distance
+without further care.
+
+Supply
+------
+
+VDD and VSS enter only through five taps a rail, each a 10 um square on
+the outermost TopMetal2 strap of its rail, at 15, 50 and 85% of the
+north edge and 30 and 70% of the south edge. The abstract's supply pins
+are these squares and nothing else, and the chip's supply must land on
+them from its own straps or pad openings. A join to the squares has not
+been tried at a chip level.
+
+==== ======== =================================================
+rail strap y  tap centres x (um)
+==== ======== =================================================
+VDD  2,302.62 493.2, 1,644.0, 2,794.8 (north)
+VDD  52.62    986.4, 2,301.6 (south)
+VSS  2,327.62 493.2, 1,644.0, 2,794.8 (north)
+VSS  27.62    986.4, 2,301.6 (south)
+==== ======== =================================================
+
+The specification allows 2% of the supply per rail at 1.25 times the
+power of the sustained workload and of the scan shift. The block's own
+drop, with ideal sources at the taps, is given in the table, from run
+8. The chip grid's drop to the taps adds to it, so the grid
+must hold its own share within the rest of the 2%.
+
+===== ============== ============= =============== ==================
+mode  power (1.25x)  VDD drop      VSS drop        left for the grid
+===== ============== ============= =============== ==================
+func  162.2 mW       0.928%        0.795%          1.07%
+shift 72.0 mW        0.298%        0.293%          1.70%
+===== ============== ============= =============== ==================
+
+Clocks
+------
+
+``core_clk`` and ``reg_clk`` enter on the south edge. They are
+asynchronous to each other. Each reaches its registers through a
+``fwt_clock_mux`` at the root of its group and a balanced tree. The
+SRAMs' clock pins sit on an early branch, about 0.8 ns ahead of the
+registers at slow, so that the SRAM inputs' hold is met by the inputs'
+negative setup. The insertion delays below run from the clock port to
+the register clock pins, as the flow's clock report on the final layout
+gives them.
+
+========= ====== ======= ======= ======= ============ ========================
+clock     corner minimum mean    maximum port regs    SRAMs ahead of the mean
+========= ====== ======= ======= ======= ============ ========================
+core_clk  slow   2.082   2.233   2.377   within 0.123  0.687-1.024
+core_clk  typ    1.362   1.443   1.520   within 0.070  0.389-0.622
+core_clk  fast   0.825   0.863   0.910   within 0.031  0.182-0.339
+reg_clk   slow   2.574   2.584   2.587   within 0.010  \-
+reg_clk   typ    1.628   1.635   1.636   within 0.007  \-
+reg_clk   fast   0.987   0.990   0.992   within 0.003  \-
+========= ====== ======= ======= ======= ============ ========================
+
+All figures are in ns. The chip should balance ``core_clk`` at the
+block's port against the rest of its tree with the mean insertion delay
+of the corner. The register port's crossing needs no relation between
+the two clocks.
+
+Port timing
+-----------
+
+Each port's budget, driver and load are in :doc:`interface` (Port
+timing), against the mean clock arrival at the port's registers. The
+Liberty models ``views/fwt_slow.lib``, ``fwt_typ.lib`` and
+``fwt_fast.lib`` give the same ports in ``func`` as arcs from the
+block's clock pins: setup and hold for 424 inputs and clock-to-output
+for 419 outputs. ``make views-check`` times each model in a wrapper with
+the budgets and compares every port with flat timing of the routed
+netlist at the same corner. Worst port slacks agree within 3 ps. The
+largest difference is 57 ps at slow, on ``scan_in[8]``, whose long wire
+the model lumps into its pin capacitance. Outputs agree within 7 ps and
+other inputs within 30 ps.
+
+========= ================= =================
+corner    worst setup (ns)  worst hold (ns)
+          flat / model      flat / model
+========= ================= =================
+slow      1.797 / 1.797     0.294 / 0.293
+typ       2.699 / 2.698     0.169 / 0.169
+fast      3.242 / 3.239     0.098 / 0.095
+========= ================= =================
+
+Note that the models' ``core_rst_n`` arcs count the clock latency,
+which the reset's maximum delay ignores, and read 1.9 ns (slow) to
+0.9 ns (fast) too optimistic. Time the reset from flat timing or give it
+that margin. ``scan_mode`` and ``scan_en`` have no arcs, since they are
+held at 0 in ``func``. The test modes are timed by their own
+constraints, with 10 ns budgets on every port.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released
+through a synchronizer in their own domain. Each must be held low for
+at least four ``reg_clk`` periods (148.2 ns, 17 ``core_clk`` periods), so
+that the handshake is idle on both sides when either ends.
+
+* ``core_rst_n`` alone resets the core: ``RUN`` goes to 0, no window,
+  refresh or pilot capture runs, and the memories count as unwritten.
+  The window outputs are 0 while it is low. The register port accepts no
+  request while the core is in reset and for two ``reg_clk`` cycles
+  after. A request pending at the reset is performed once the core is
+  out of reset. The host must then reload the twiddle table and arm
+  again.
+* ``reg_rst_n`` alone lowers ``reg_ack`` and the register side's request.
+  The core keeps running. A transfer in flight may or may not take
+  effect, and it is not acknowledged.
+* The port accepts its first request once both resets have ended.
+
+FFT array
+---------
+
+The FFT array must return the carriers of each window in increasing
+order, at most one a cycle, and the windows in the order in which they
+left, with the first carrier of a symbol within 20,000 ``core_clk``
+cycles of the last sample of its window. A symbol whose first pilot
+finds no window start queued is discarded whole, which is what happens
+to symbols still in the array after a core reset. ``fft_out`` is
+``fft_in`` two cycles later, through two register stages in the block.
+
+Scan
+----
+
+In test, ``scan_mode`` is 1 and static. It selects ``scan_clk[g]`` at
+the root of clock group g and bypasses the reset synchronizers.
+``scan_en`` selects shift. In ``shift`` the tester raises group g's clock
+at 10g ns of a 40 ns period; in ``capture`` the four clocks rise
+together. There are 16 chains from ``scan_in[c]`` to ``scan_out[c]``.
+Where a chain passes from group g to group g + 1 a lockup latch
+(sg13g2_dllrq_1, named ``scan_lockup_*``) on the launching group's clock
+holds the bit for half a period. No chain crosses the other way.
+
+======== ====== ======================= ==================
+chains   flops  groups                  lockup latch
+======== ====== ======================= ==================
+0-3      836    0                       \-
+4        836    0 (151), then 1 (685)   after flop 150
+5-7      836    1                       \-
+8        835    1 (438), then 2 (397)   after flop 437
+9-11     835    2                       \-
+12       835    2 (278), then 3 (557)   after flop 277
+13-15    835    3                       \-
+======== ====== ======================= ==================
+
+Group sizes are 3,495, 3,631, 3,180 and 3,062 flops. The full chain
+and group description, flop by flop in shift order, is
+``doc/scan_chains.json``, which ``make scan-description`` writes from the
+stitcher's output.

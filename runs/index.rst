@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow at full size. Setup figures are at
 slow_1p08V_125C in func, hold at the same corner before the clock tree
 and at fast_1p32V_m40C after it, in all three modes from run 5 on. Runs
-5 to 7 are full sign-off runs on the GDS. The records give cause and
+5 to 9 are full sign-off runs on the GDS; run 9 is ``make signoff``
+from a clean clone with ``--record``. The records give cause and
 fix.
 
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================
@@ -17,4 +18,6 @@ run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util
 5     sign-off     +1.240    0         +0.080    0        0     1.54 mm2    65.5%      :doc:`r05_first_signoff`
 6     sign-off     +1.087    0         +0.093    0        0     1.54 mm2    65.5%      :doc:`r06_channels`
 7     sign-off     +1.087    0         +0.093    0        0     1.54 mm2    65.5%      :doc:`r07_clock_eco`
+8     sign-off     +1.087    0         +0.093    0        0     1.54 mm2    65.5%      :doc:`r08_closure`
+9     sign-off     +1.087    0         +0.093    0        0     1.54 mm2    65.5%      :doc:`r08_closure`
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

@@ -5,13 +5,43 @@ Run 7 signed the layout off, with a few items a hand-off would still be
 asked about. This record closes them. Run 8 is a full sign-off of a
 scratch layout built from commit 62970e0 (``-D build=build/fwt8``).
 Run 9 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
-commit af3ccaa with an empty build folder: synthesis to GDS, the views,
+commit f449e6a with an empty build folder: synthesis to GDS, the views,
 sign-off in every mode and corner, then the own checks. A first call
 with ``--release --record`` together stopped at once, since sign-off
 takes the record from a run of its own.
 
 The synthesized netlist of both runs is byte-identical to run 7's, and
 so are the final DEF and GDS, so every layout figure equals run 7's.
+
+Run 9
+-----
+
+Run 9 took 58.5 minutes on 8 threads, flow, views, sign-off and own
+checks together (``make`` exit 0). Sign-off wrote its 15 figures to
+``runs/signoff.csv``, equal to the file already committed, and ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  rtl          7 of 7 items passed, 1105 s
+   PASS  ir           2 of 2 items passed, 1520 s
+   PASS  mutants      2 of 2 items passed, 1744 s
+   PASS  lvs          12 of 12 items passed, 1884 s
+   PASS  drc          3 of 3 items passed, 2048 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 158 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fwt: 30 passed; not applicable: lock, frozen, levels, record
+
+The lock check was not applicable in run 9: the clone stood outside
+the folder that holds the specification's lock, so nothing was
+compared. The release run compares it. Every own check passed: the
+floorplan (0 of its checks failed), scan (0 failed), route (0 router
+markers), clocks, hold buffers, TopMetal2 spacing, held words, scan
+shift, IR, the four-state run, equivalence (EQUIVALENT) and the views'
+read-back and model timing (every port within 75 ps of flat timing).
+The IR reports are ``r09_ir_func.rpt`` and ``r09_ir_shift.rpt``, the
+worst paths ``r09_worst_paths.rpt``.
 
 Outline
 -------

@@ -6,7 +6,9 @@ requirements and the plan, and a second set of cases was read from the
 plan and the requirements later. Each row gives the failing case as it
 was found, its severity, the fix now in :doc:`plan` and
 :doc:`interface`, and the test or run that covers it. Bench runs are
-named by their plusargs.
+named by their plusargs. The last column gives each result in the
+release run, run 10 (commit 00d2af1), from sign-off's bench, faults and
+goals checks and the own checks that followed it.
 
 First review
 ------------
@@ -79,7 +81,7 @@ First review
      - Bench run ``pullin`` (starts off by up to 330 samples); fault
        ``r5_error_unsigned``. The model shows that a start 683
        samples off is not corrected. This stays a stated limitation.
-     - pullin passes; the fault fails workload, pullin and five more
+     - pullin passes; the fault fails workload, pullin and four more
        runs.
    * - R6
      - After a reset the first loads read unwritten pilot slots and

@@ -106,8 +106,8 @@ VSS  27.62    986.4, 2,301.6 (south)
 
 The specification allows 2% of the supply per rail at 1.25 times the
 power of the sustained workload and of the scan shift. The block's own
-drop, with ideal sources at the taps, is given in the table, from run
-8. The chip grid's drop to the taps adds to it, so the grid
+drop, with ideal sources at the taps, is given in the table, from the
+release run, run 10. The chip grid's drop to the taps adds to it, so the grid
 must hold its own share within the rest of the 2%.
 
 ===== ============== ============= =============== ==================

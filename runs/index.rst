@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow at full size. Setup figures are at
 slow_1p08V_125C in func, hold at the same corner before the clock tree
 and at fast_1p32V_m40C after it, in all three modes from run 5 on. Runs
-5 to 9 are full sign-off runs on the GDS; run 9 is ``make signoff``
-from a clean clone with ``--record``. The records give cause and
+5 to 10 are full sign-off runs on the GDS; run 9 is ``make signoff``
+from a clean clone with ``--record``, run 10 the same with
+``--release``. The records give cause and
 fix.
 
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================
@@ -20,4 +21,5 @@ run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util
 7     sign-off     +1.087    0         +0.093    0        0     1.54 mm2    65.5%      :doc:`r07_clock_eco`
 8     sign-off     +1.087    0         +0.093    0        0     1.54 mm2    65.5%      :doc:`r08_closure`
 9     sign-off     +1.087    0         +0.093    0        0     1.54 mm2    65.5%      :doc:`r08_closure`
+10    release      +1.087    0         +0.093    0        0     1.54 mm2    65.5%      :doc:`r10_release`
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

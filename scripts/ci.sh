@@ -57,9 +57,13 @@ run_step hold-buffers hold_buffer_area make check-hold-buffers
 # ROUTED NETLIST AND LAYOUT
 run_step equiv "" make equiv
 run_step scan-shift scan_shift_simulation make scan-shift
-# The functional IR run reads the activity of sign-off's workload simulation.
-run_step workload "" signoff run signoff/fwt.toml -j 8 --only power --out build/fwt/signoff
-run_step ir ir_drop make ir
+# The functional IR run reads the activity of sign-off's workload
+# simulation. That simulation takes about a quarter of an hour and runs in
+# the background beside the TopMetal2 check, the views and the self-tests,
+# which do not read it; the IR run waits for it.
+echo "== workload (started in the background)"
+signoff run signoff/fwt.toml -j 8 --only power --out build/fwt/signoff >"$out/workload.log" 2>&1 &
+workload_pid=$!
 run_step tm2 tm2_spacing make check-tm2
 
 # HAND-OFF VIEWS
@@ -77,6 +81,18 @@ run_step tm2-selftest "" env BUILD_DIR="$out/tm2_selftest" tests/check_tm2_selft
 run_step scan-shift-selftest "" make scan-shift-self-test
 run_step equiv-selftest "" make equiv-selftest
 run_step views-selftest "" make views-self-test
+
+# WORKLOAD POWER AND IR
+echo "== workload"
+if wait "$workload_pid"; then
+    echo "PASS workload"
+    passed=$((passed + 1))
+else
+    echo "FAIL workload"
+    tail -30 "$out/workload.log"
+    failed=$((failed + 1))
+fi
+run_step ir ir_drop make ir
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

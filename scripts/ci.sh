@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench, the full-size flow through detailed routing, early sign-off, equivalence and own checks.
+# Landing checks: model, bench, the full-size flow to GDS, early sign-off, equivalence, views and own checks.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,11 +13,10 @@ failed=0
 pending_keys=$(awk '!/^#/ && NF {print $1}' signoff/pending 2>/dev/null)
 
 # a failing own check stays open, not failed, while signoff/pending lists its key
-run_step() {
-    local name=$1 key=$2
-    shift 2
-    echo "== $name"
-    if "$@" >"$out/$name.log" 2>&1; then
+report_step() {
+    local name=$1 key=$2 rc
+    rc=$(cat "$out/$name.rc" 2>/dev/null || echo missing)
+    if [ "$rc" = 0 ]; then
         echo "PASS $name"
         passed=$((passed + 1))
     elif [ -n "$key" ] && grep -qx "$key" <<<"$pending_keys"; then
@@ -25,10 +24,26 @@ run_step() {
         tail -5 "$out/$name.log"
         passed=$((passed + 1))
     else
-        echo "FAIL $name"
+        echo "FAIL $name (exit $rc)"
         tail -30 "$out/$name.log"
         failed=$((failed + 1))
     fi
+}
+
+# a step's exit code goes to NAME.rc; a step that never wrote one fails
+log_step() {
+    local name=$1
+    shift
+    "$@" >"$out/$name.log" 2>&1
+    echo $? >"$out/$name.rc"
+}
+
+run_step() {
+    local name=$1 key=$2
+    shift 2
+    echo "== $name"
+    log_step "$name" "$@"
+    report_step "$name" "$key"
 }
 
 # MODEL AND CASES
@@ -58,12 +73,13 @@ run_step hold-buffers hold_buffer_area make check-hold-buffers
 run_step equiv "" make equiv
 run_step scan-shift scan_shift_simulation make scan-shift
 # The functional IR run reads the activity of sign-off's workload
-# simulation. That simulation takes about a quarter of an hour and runs in
-# the background beside the TopMetal2 check, the views and the self-tests,
-# which do not read it; the IR run waits for it.
-echo "== workload (started in the background)"
-signoff run signoff/fwt.toml -j 8 --only power --out build/fwt/signoff >"$out/workload.log" 2>&1 &
-workload_pid=$!
+# simulation. The two run one after the other in the background (about 16
+# minutes), beside the TopMetal2 check, the views and the self-tests,
+# which read neither; their results are reported at the end.
+echo "== workload and ir (started in the background)"
+( log_step workload signoff run signoff/fwt.toml -j 8 --only power --out build/fwt/signoff
+  log_step ir make ir ) &
+background_pid=$!
 run_step tm2 tm2_spacing make check-tm2
 
 # HAND-OFF VIEWS
@@ -83,16 +99,11 @@ run_step equiv-selftest "" make equiv-selftest
 run_step views-selftest "" make views-self-test
 
 # WORKLOAD POWER AND IR
+wait "$background_pid"
 echo "== workload"
-if wait "$workload_pid"; then
-    echo "PASS workload"
-    passed=$((passed + 1))
-else
-    echo "FAIL workload"
-    tail -30 "$out/workload.log"
-    failed=$((failed + 1))
-fi
-run_step ir ir_drop make ir
+report_step workload ""
+echo "== ir"
+report_step ir ir_drop
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -55,7 +55,7 @@ $(SCAN)/fwt.def: $(FLOORPLAN)/fwt.def flow/scan.tcl flow/scan_chains.py $(LAYOUT
 	grep "^scan:" $(@D)/scan.log
 
 # PLACEMENT AND GLOBAL ROUTE CHECK
-$(PLACE)/fwt.def: $(SCAN)/fwt.def flow/place.tcl $(LAYOUT_SCRIPTS)
+$(PLACE)/fwt.def: $(SCAN)/fwt.def flow/place.tcl flow/spares.tcl $(LAYOUT_SCRIPTS)
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) SCAN_DB=$(SCAN)/fwt.odb \
 	    $(call PNR_RUN,flow/place.tcl) > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
@@ -159,7 +159,7 @@ check-tm2: $(FINAL)/fwt.gds
 # built first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS="--record" renews runs/signoff.csv, "--release" applies the
 # release bars. Sign-off takes one or the other in a run, never both.
-OWN_CHECKS := check-floorplan check-scan check-route check-clocks check-hold-buffers check-tm2 \
+OWN_CHECKS := check-floorplan check-scan check-route check-clocks check-hold-buffers check-spares check-tm2 \
     check-held-words scan-shift ir four-state equiv views-check
 SIGNOFF_FLAGS ?=
 

@@ -235,3 +235,37 @@ Group sizes are 3,495, 3,631, 3,180 and 3,062 flops. The full chain
 and group description, flop by flop in shift order, is
 ``doc/scan_chains.json``, which ``make scan-description`` writes from the
 stitcher's output.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The layout holds 62 clusters of spare cells for fixes after tape-out,
+with 1,240 spare cells and 434 tie cells in all. Each cluster holds two
+each of inv_1, buf_2, nand2_1, nor2_1, a22oi_1, o21ai_1 and sdfrbpq_1,
+and one each of a21oi_1, xnor2_1, xor2_1, and2_1, or2_1 and mux2_1, with
+seven sg13g2_tielo cells that hold every input low. Outputs are open.
+``spares/spare_map.csv`` gives each cluster's centre and cells, and is
+written by ``make spare-map`` from the final layout. Every logic cell
+outside the channels lies within 220 um of a cluster's centre. The
+input buffers of the north edge and the few repair buffers in the
+channels lie up to 455 um from one, since the channels take no spares.
+
+A metal-only change uses the spares as follows:
+
+* Choose the cells from the nearest clusters in the map, and keep the
+  wires short. A net that crosses an SRAM row runs east-west on Metal5
+  or through the gaps between the macros.
+* For each spare input that the change uses, disconnect it from its tie
+  net and connect it to the new driver. Unused inputs of a used cell
+  stay on their tie. The clusters hold no tie-high cell, so an input
+  that must be high takes the output of a spare inverter whose input
+  stays tied.
+* A spare flop is sdfrbpq_1 with its clock, reset, data and scan inputs
+  tied low. To use it, connect ``CLK`` to a leaf net of the clock tree
+  near it and ``RESET_B`` to the reset of the registers that it joins,
+  and tie ``SCE`` low. It stays off the scan chains, so a flop added this
+  way is not scanned and lowers the coverage a little.
+* Destroy the wires of every net whose pins changed and route them again
+  incrementally, with every other wire kept. Then extract, time every
+  mode and corner, and run the full sign-off on the changed layout.
+  Only the metal and via masks change, since the cells stay in place.

@@ -558,6 +558,56 @@ feed each rail at its five taps and judge the worst pin against 2%.
 In a chip the drop of the chip's grid adds to the block's, so the
 integration notes give the share that the block uses.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix be made in the metal layers alone. They
+stand in clusters of 20 cells, placed after global placement by
+``flow/spares.tcl``:
+
+========================== ===== =========================================
+cell                       count share of the synthesized logic cells
+========================== ===== =========================================
+a22oi_1, a21oi_1           2, 1  AOI, 27%
+inv_1                      2     inverters, 18%
+nand2_1                    2     NAND2 with NAND2B, 12%
+o21ai_1                    2     OAI, 11%
+nor2_1                     2     NOR2 with NOR2B, 11%
+xnor2_1, xor2_1            1, 1  XOR and XNOR, 10%
+buf_2                      2     buffers, 7%
+and2_1, or2_1              1, 1  1.5% and 1.4%
+mux2_1                     1     none, kept for a select in a fix
+sdfrbpq_1                  2     the design's scan flop with reset
+========================== ===== =========================================
+
+Each kind that a small fix needs gets one cell, and the eight that
+remain go to the kinds in proportion to their share of the synthesized
+netlist's 58,448 logic cells of these kinds (largest remainder), each
+kind taking its most used drive strength. The shares are those of the
+netlist at RTL freeze. Every input is tied low by one of the cluster's
+seven sg13g2_tielo cells, at most eight inputs a tie, and every output
+is open. A spare flop is therefore held in reset with its clock low,
+and is on no chain and no clock tree. Cells are named
+``spare_<cluster>_<cell>_<n>`` and the ties ``spare_<cluster>_tie_<n>``.
+
+The script finds the logic area by its rows. Rows that cross the whole
+core form bands A, B and C, and the other row rectangles are the gaps
+between the SRAMs of R3 and R4, where the placer also puts engine
+logic. The channels between the branch buffers, marked by their soft
+blockages, take no spares. Each rectangle is split into the fewest grid
+cells whose half diagonal is at most 210 um, with a cluster at the
+centre of each. That gives 62 clusters, 18 in band A, 18 in band B, 9
+in band C and 17 in the gaps, or 1,240 spare cells and 434 ties. The
+reach, not the share, sets the count, so the spares come to about 1.4%
+of the logic cells rather than 1%. Logic spares and ties are
+``dont_touch``, so repair and resizing keep them. The spare flops are
+left free, because a ``dont_touch`` flop stops the clock tree builder.
+
+The final layout must hold every cluster complete with its ties, and
+every logic cell outside the channels within 220 um of a cluster's
+centre (``make check-spares``). ``spares/spare_map.csv`` lists each
+cluster's position and cells.
+
 Timing budgets
 --------------
 

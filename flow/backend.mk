@@ -75,6 +75,16 @@ check-route: $(ECO)/fwt.def
 check-hold-buffers: $(FINAL)/fwt.def
 	python3 scripts/check_hold_buffers.py --def $(FINAL)/fwt.def --lef $(LEFS)
 
+# SPARE CELLS
+# Clusters complete, inputs tied, outputs open, none in a channel, and every
+# logic cell within reach of a cluster. spare-map renews the committed map.
+.PHONY: check-spares spare-map
+check-spares: $(FINAL)/fwt.def
+	python3 spares/spare_map.py --def $(FINAL)/fwt.def --lef $(LEFS)
+
+spare-map: $(FINAL)/fwt.def
+	python3 spares/spare_map.py --def $(FINAL)/fwt.def --lef $(LEFS) --map spares/spare_map.csv
+
 # ROUTED PICTURE
 picture-routed: $(FINAL)/fwt.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(FINAL)/fwt_routed.png openroad -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1

@@ -52,6 +52,46 @@ set floor [expr {$latest - 0.27}]
 puts [format "eco: core_clk registers %.3f to %.3f ns at slow, floor %.3f" \
     [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $floor]
 
+# LOCKUP LATCHES
+# The tree builder can give a lockup latch a leaf of its own, and a lone
+# latch on a small buffer can arrive ahead of every register. Such a latch
+# takes its clock from the leaf of the flop that launches into it, which
+# also leaves no skew between the two, and its own leaf buffer goes.
+set latches {}
+foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+        lappend latches $inst
+    }
+}
+set relinked {}
+foreach inst $latches {
+    set gate [$inst findITerm GATE_N]
+    set leaf [$gate getNet]
+    if {[llength [$leaf getITerms]] != 2 || [late_arrival [get_pins [$inst getName]/GATE_N]] >= $floor} {
+        continue
+    }
+    set launcher ""
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set launcher [$iterm getInst] }
+    }
+    set buffer ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$launcher eq "" || $buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        error "eco: no launching flop or leaf buffer for [$inst getName]"
+    }
+    set target [[$launcher findITerm CLK] getNet]
+    set parent [[$buffer findITerm A] getNet]
+    $gate disconnect
+    $gate connect $target
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    dict unset arrivals [$inst getName]/GATE_N
+    lappend relinked $target $parent
+    puts "eco: [$inst getName] moved to [$target getName], the clock of [$launcher getName]"
+}
+
 set leaves {}
 dict for {name arrival} $arrivals {
     if {$arrival >= $floor} continue
@@ -100,7 +140,7 @@ puts "eco: [expr {[llength $touched] / 2}] leaf buffers made weaker"
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source flow/layers.tcl
 global_route -start_incremental
-foreach net [lsort -unique $touched] {
+foreach net [lsort -unique [concat $touched $relinked]] {
     odb::dbWire_destroy [$net getWire]
 }
 global_route -end_incremental

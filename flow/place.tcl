@@ -14,6 +14,9 @@ read_sdc constraints/fwt_func.sdc
 global_placement -timing_driven -density 0.60
 write_db $out/global.odb
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # The func constraints hold scan_mode and scan_en by case analysis, and both
 # port buffering and repair leave the nets of constant ports alone. Both are

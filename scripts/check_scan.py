@@ -95,8 +95,12 @@ def main():
     check(len(chains) == CHAINS, f"{len(chains)} chains, {CHAINS} wanted")
 
     # CONTENTS
+    # Spare flops are scan flops by kind, but stay off the chains.
     scan_flops = {inst for inst, master in masters.items() if master.startswith("sg13g2_sdf")}
+    spare_flops = {inst for inst in scan_flops if inst.startswith("spare_")}
+    scan_flops -= spare_flops
     listed = [flop for chain in chains for flop in chain["flops"]]
+    check(not spare_flops & set(listed), f"none of the {len(spare_flops)} spare flops is in a chain")
     check(len(listed) == len(set(listed)), "no flop is in two chains or twice in one")
     missing = scan_flops - set(listed)
     strange = set(listed) - scan_flops

@@ -41,7 +41,7 @@ inputs=$BUILD_DIR/inputs
 cases=$BUILD_DIR/cases
 logs=$BUILD_DIR/logs
 rm -rf "$inputs" "$cases" "$logs"
-mkdir -p "$inputs" "$cases"/{floorplan,scan,clocks,hold,four_state} "$logs"
+mkdir -p "$inputs" "$cases"/{floorplan,scan,clocks,hold,spares,four_state} "$logs"
 cp "$FLOORPLAN_DEF" "$inputs/floorplan.def"
 cp "$PLACED_DEF" "$inputs/placed.def"
 cp "$SCAN_CHAINS" "$inputs/chains.json"
@@ -373,6 +373,77 @@ expect hold/fill_as_hold fail '^FAIL: hold buffer area over the limit' hold_chec
 expect hold/delay_cells fail '^FAIL: hold buffer area over the limit' hold_check "$folder/delay_cells.def"
 # A layout cut off inside COMPONENTS can't be judged.
 expect hold/truncated fail '^(FAIL|hold buffers:)' hold_check "$folder/truncated.def"
+
+# SPARE CELLS
+folder=$cases/spares
+python3 - "$inputs/routed.def" "$folder" <<'EOF'
+import re
+import sys
+from pathlib import Path
+
+routed, folder = Path(sys.argv[1]).read_text(), Path(sys.argv[2])
+component = re.compile(r"^\s*- (spare_\S+) (\S+) \+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;\n", re.M)
+spares = component.findall(routed)
+if len(spares) < 100:
+    sys.exit(f"only {len(spares)} spare cells in the routed layout")
+
+
+def drop(text, names):
+    return component.sub(lambda found: "" if found[1] in names else found[0], text)
+
+
+# one spare gate of cluster A0_00 removed
+(folder / "gate_removed.def").write_text(drop(routed, {"spare_A0_00_nand2_1_0"}))
+
+# a spare flop resized, as repair could do to a free flop
+old = "- spare_C0_04_sdfrbpq_1_1 sg13g2_sdfrbpq_1 "
+if routed.count(old) != 1:
+    sys.exit("spare_C0_04_sdfrbpq_1_1 not found")
+(folder / "flop_resized.def").write_text(routed.replace(old, old.replace("sdfrbpq_1 ", "sdfrbpq_2 "), 1))
+
+# a spare inverter's output on a tie net of its cluster
+net = "- spare_B1_02_low_1 ("
+if routed.count(net) != 1:
+    sys.exit("tie net spare_B1_02_low_1 not found")
+(folder / "output_used.def").write_text(routed.replace(net, net[:-1] + "( spare_B1_02_inv_1_0 Y ) (", 1))
+
+# an input taken off its tie
+tie = re.compile(r"(- spare_A1_03_low_0 \(.*?)\( spare_A1_03_inv_1_0 A \) ", re.S)
+if not tie.search(routed):
+    sys.exit("spare_A1_03_inv_1_0/A not found on its tie")
+(folder / "input_untied.def").write_text(tie.sub(lambda found: found[1], routed, count=1))
+
+# both clusters of band B's middle column removed, so logic lies beyond reach
+(folder / "clusters_removed.def").write_text(
+    drop(routed, {name for name, *_ in spares if name.startswith(("spare_B0_04_", "spare_B1_04_"))}))
+
+# a spare tie moved into a channel
+blockage = re.search(r"- PLACEMENT \+ SOFT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", routed)
+if not blockage:
+    sys.exit("no channel blockage found")
+x, y = int(blockage[1]) + 10000, int(blockage[2]) + 20000
+moved = re.compile(r"(- spare_A1_01_tie_0 sg13g2_tielo \+ PLACED \( )-?\d+ -?\d+")
+if not moved.search(routed):
+    sys.exit("spare_A1_01_tie_0 not found")
+(folder / "in_channel.def").write_text(moved.sub(lambda found: f"{found[1]}{x} {y}", routed, count=1))
+
+# the layout cut off inside NETS
+(folder / "truncated.def").write_text(routed[: routed.index("\nNETS ") + 1000])
+EOF
+made $? spares
+
+spare_check() {
+  python3 spares/spare_map.py --def "$1" --lef "${lefs[@]}"
+}
+expect spares/good pass '^spares: PASS$' spare_check "$inputs/routed.def"
+expect spares/gate_removed fail 'cluster A0_00: mix differs' spare_check "$folder/gate_removed.def"
+expect spares/flop_resized fail 'spare_C0_04_sdfrbpq_1_1: sg13g2_sdfrbpq_2, planned' \
+  spare_check "$folder/flop_resized.def"
+expect spares/output_used fail 'spare_B1_02_inv_1_0/Y: drives' spare_check "$folder/output_used.def"
+expect spares/input_untied fail 'spare_A1_03_inv_1_0/A: not tied' spare_check "$folder/input_untied.def"
+expect spares/clusters_removed fail 'from the nearest cluster, over 220 um' spare_check "$folder/clusters_removed.def"
+expect spares/in_channel fail 'spare_A1_01_tie_0: inside the channel' spare_check "$folder/in_channel.def"
+expect spares/truncated fail '^spares: FAIL' spare_check "$folder/truncated.def"
 
 # FOUR-STATE RUN
 folder=$cases/four_state

@@ -169,12 +169,13 @@ typ       2.699 / 2.698     0.169 / 0.169
 fast      3.242 / 3.239     0.098 / 0.095
 ========= ================= =================
 
-Note that the models' ``core_rst_n`` arcs count the clock latency,
-which the reset's maximum delay ignores, and read 1.9 ns (slow) to
-0.9 ns (fast) too optimistic. Time the reset from flat timing or give it
-that margin. ``scan_mode`` and ``scan_en`` have no arcs, since they are
-held at 0 in ``func``. The test modes are timed by their own
-constraints, with 10 ns budgets on every port.
+The ``core_rst_n`` arcs are written from flat timing, as the reset's
+arrival and recovery at its synchronizers without clock latency, and
+``make views-check`` fails where one lets the reset arrive over 5 ps
+later than flat timing does at any corner. ``scan_mode`` and
+``scan_en`` have no arcs, since they are held at 0 in ``func``. The
+test modes are timed by their own constraints, with 10 ns budgets on
+every port.
 
 Resets
 ------

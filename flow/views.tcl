@@ -83,4 +83,88 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_spef $out/fwt_$view.spef
 file mkdir $out/router
-write_timing_model -corner $view -library_name fwt_$view $out/router/fwt_$view.lib
+set model_file $out/router/fwt_$view.lib
+write_timing_model -corner $view -library_name fwt_$view $model_file
+
+# CORE RESET ARCS
+# The reset's maximum delay ignores clock latency, but the writer takes each
+# synchronizer's latency off its setup arc, which let the reset arrive up
+# to 2.3 ns late at slow. Each setup table of the pin is therefore written
+# again from flat timing, as the latest arrival at the clock's synchronizers
+# plus their recovery time at every pin transition of the table, rounded
+# up. The clock pin's transition moves neither, so every row is the same.
+set reset core_rst_n
+set stream [open $model_file]
+set model [read $stream]
+close $stream
+if {![string match {*time_unit : "1ns";*} $model]} {
+    error "views: $model_file is not in ns"
+}
+
+# the pin's group
+set start [string first "pin(\"$reset\")" $model]
+if {$start < 0} {
+    error "views: no pin $reset in $model_file"
+}
+set depth 0
+for {set end [string first "\{" $model $start]} {$end < [string length $model]} {incr end} {
+    switch -- [string index $model $end] {
+        "\{" { incr depth }
+        "\}" { if {[incr depth -1] == 0} break }
+    }
+}
+set pin [string range $model $start $end]
+set arc_pattern {timing\(\) \{\s*related_pin : "(\w+)";\s*timing_type : setup_rising;\s*rise_constraint\((\w+)\) \{\s*values\(([^)]*)\);\s*\}\s*\}}
+set arcs [regexp -all -inline -indices $arc_pattern $pin]
+if {![llength $arcs] || [llength $arcs] != 4 * [regexp -all {timing\(\)} $pin]} {
+    error "views: $reset has arcs other than one rising setup table a clock"
+}
+
+# every clock that flat timing reaches has an arc
+set related {}
+foreach {whole clock template values} $arcs {
+    lappend related [string range $pin {*}$clock]
+}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set paths [find_timing_paths -from [get_ports $reset] -to $clock -path_delay max]
+    if {[llength $paths] && $name ni $related} {
+        error "views: $reset reaches $name, which has no arc in $model_file"
+    }
+}
+
+# new tables, last first so that the indices hold
+for {set index [expr {[llength $arcs] - 4}]} {$index >= 0} {incr index -4} {
+    lassign [lrange $arcs $index [expr {$index + 3}]] whole clock template values
+    set clock [string range $pin {*}$clock]
+    set template [string range $pin {*}$template]
+    if {![regexp "lu_table_template\\($template\\) \\{(\[^\}\]*)\\}" $model -> axes]
+            || ![regexp {variable_1 : related_pin_transition;\s*variable_2 : constrained_pin_transition;} $axes]
+            || ![regexp {index_1\("([^"]*)"\)} $axes -> clock_transitions]
+            || ![regexp {index_2\("([^"]*)"\)} $axes -> transitions]} {
+        error "views: table $template of $reset is not over clock and pin transitions"
+    }
+    set row {}
+    foreach transition [split $transitions ,] {
+        set_input_transition -rise $transition [get_ports $reset]
+        set worst {}
+        foreach path [find_timing_paths -rise_from [get_ports $reset] -to [get_clocks $clock] \
+                -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+            set need [expr {([$path data_arrival_time] + [$path margin]) * 1e9}]
+            if {$worst eq {} || $need > $worst} {
+                set worst $need
+            }
+        }
+        if {$worst eq {}} {
+            error "views: no path from $reset to $clock"
+        }
+        lappend row [format %.5f [expr {ceil($worst * 1e5) / 1e5}]]
+    }
+    set rows [lrepeat [llength [split $clock_transitions ,]] "\"[join $row ,]\""]
+    puts "views: $reset setup to $clock, from flat timing: [lindex $row 0] to [lindex $row end] ns"
+    set pin [string replace $pin {*}$values [join $rows ",\\\n "]]
+}
+set model [string replace $model $start $end $pin]
+set stream [open $model_file w]
+puts -nonewline $stream $model
+close $stream

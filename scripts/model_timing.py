@@ -15,6 +15,7 @@ DELAY = re.compile(r"^set_(input|output)_delay (-?[\d.]+) (.*)$")
 CASE = re.compile(r"^set_case_analysis \S+ \[get_ports \{(\S+)\}\]")
 CLOCK = re.compile(r"^create_clock .*\[get_ports \{(\S+)\}\]")
 BUDGET = re.compile(r"^set_(?:input|output)_delay .*\[get_ports \{(\S+)\}\]$")
+BOUND = re.compile(r"^set_max_delay .*-from \[get_ports \{([^}]+)\}\]")
 PROBLEM = re.compile(r"^(Warning|Error|model timing: (?!.* done$))")
 
 
@@ -106,12 +107,15 @@ def slack(text):
 def read_slacks(path):
     ports = {}
     references = {}
+    bounded = {}
     for row in (line.split("\t") for line in Path(path).read_text().splitlines() if line):
         if row[0] == "port":
             ports[row[1]] = (row[2], slack(row[3]), slack(row[4]))
         elif row[0] == "reference":
             references[row[1]] = (float(row[2]), float(row[3]))
-    return ports, references
+        elif row[0] == "bounded":
+            bounded[(row[1], row[2])] = (slack(row[3]), row[4])
+    return ports, references, bounded
 
 
 def show(value, digits=3):
@@ -131,6 +135,11 @@ def main():
     # 60 ps at slow.
     parser.add_argument("--limit-ps", type=float, default=75.0,
                         help="largest difference of a budgeted port's slack between model and flat timing")
+    # The reset's arcs are written from flat timing at the table's own
+    # transitions, so the sides differ only by interpolation and by the
+    # port's driver, well under a picosecond at every corner.
+    parser.add_argument("--bound-limit-ps", type=float, default=5.0,
+                        help="largest excess of a bounded port's model slack over flat timing, for each clock")
     args = parser.parse_args()
 
     views = Path(args.views).resolve()
@@ -141,12 +150,15 @@ def main():
     held = {found[1] for line in constraints for found in [CASE.match(line)] if found}
     clocks = {found[1] for line in constraints for found in [CLOCK.match(line)] if found}
     budgeted = {found[1] for line in constraints for found in [BUDGET.match(line)] if found}
+    bounded = {name for line in constraints for found in [BOUND.match(line)] if found
+               for name in found[1].split()} - budgeted
     wrapper(views / "fwt.v", work / "wrapper.v")
 
     failures = []
     rows = []
     summary = []
     unbudgeted = []
+    bounds = []
     arrivals = []
     reference_clocks = {}
     for line in constraints:
@@ -164,11 +176,12 @@ def main():
             (work / "references.txt").write_text("\n".join(references) + "\n")
             failures += sta(f"flat_{corner}", {"SIDE": "flat", "CORNER": corner, "VIEWS": str(views),
                                                "CONSTRAINTS": str(work / "flat.sdc"), "OUT": str(flat),
-                                               "REFERENCES": str(work / "references.txt")}, work, args.threads)
+                                               "REFERENCES": str(work / "references.txt"),
+                                               "BOUNDED": " ".join(sorted(bounded))}, work, args.threads)
         if not flat.is_file():
             failures.append(f"{corner}: no flat timing")
             continue
-        flat_ports, references = read_slacks(flat)
+        flat_ports, references, flat_bounded = read_slacks(flat)
         for pin, (early, late) in sorted(references.items()):
             arrivals.append(f"{corner:<7}{', '.join(sorted(reference_clocks.get(pin, {'?'})))} budgets count from "
                             f"{early:.3f} / {late:.3f} ns (early / late), at {pin}")
@@ -179,12 +192,13 @@ def main():
         model_constraints(sdc, references, work / f"model_{corner}.sdc")
         failures += sta(f"model_{corner}", {"SIDE": "model", "CORNER": corner, "VIEWS": str(views),
                                             "WRAPPER": str(work / "wrapper.v"),
-                                            "CONSTRAINTS": str(work / f"model_{corner}.sdc"), "OUT": str(model)},
+                                            "CONSTRAINTS": str(work / f"model_{corner}.sdc"), "OUT": str(model),
+                                            "BOUNDED": " ".join(sorted(bounded))},
                         work, args.threads)
         if not model.is_file():
             failures.append(f"{corner}: no model timing")
             continue
-        model_ports, _ = read_slacks(model)
+        model_ports, _, model_bounded = read_slacks(model)
 
         # COMPARISON
         # Ports held by case analysis carry no timing at either side, and a
@@ -225,6 +239,33 @@ def main():
                                 f"over {args.limit_ps:g} ps")
         summary.append((corner, compared, worst, largest))
 
+        # BOUNDED PORTS
+        # A port with a maximum delay and no budget is judged for each clock
+        # that captures it. The model may be pessimistic, but its slack may
+        # exceed flat timing's by no more than the bound limit.
+        for name in sorted(bounded):
+            if not any(port == name for port, _ in flat_bounded):
+                failures.append(f"{corner}: no flat timing of {name}")
+        for key in sorted(set(flat_bounded) | set(model_bounded)):
+            name, clock = key
+            if key not in model_bounded:
+                failures.append(f"{corner}: {name} to {clock} has no model timing")
+                continue
+            if key not in flat_bounded:
+                failures.append(f"{corner}: {name} to {clock} is timed in the model only")
+                continue
+            (flat_value, end), (model_value, _) = flat_bounded[key], model_bounded[key]
+            if flat_value is None or model_value is None:
+                failures.append(f"{corner}: {name} to {clock} is {show(flat_value)} flat, "
+                                f"{show(model_value)} from the model")
+                continue
+            excess = (model_value - flat_value) * 1000
+            bounds.append((corner, name, clock, flat_value, model_value, excess, end))
+            if excess > args.bound_limit_ps:
+                failures.append(f"{corner}: {name} to {clock} is {excess:+.1f} ps optimistic in the model "
+                                f"(slack {flat_value:.3f} flat, {model_value:.3f} model), "
+                                f"over {args.bound_limit_ps:g} ps")
+
     # TABLES
     with open(work / "ports.tsv", "w") as out:
         out.write("corner\tport\tdirection\tflat_setup_ns\tmodel_setup_ns\tflat_hold_ns\tmodel_hold_ns\n")
@@ -238,12 +279,14 @@ def main():
         hold = f"{show(worst.get(('hold', 'flat')))} / {show(worst.get(('hold', 'model')))}"
         cells = [f"{largest[check][0] * 1000:+.1f} ps {largest[check][1]}" for check in ("setup", "hold")]
         lines.append(f"{corner:<7}{compared:>7}  {setup:>15}  {hold:>15}  {cells[0]:<28}{cells[1]:<28}")
-    # UNBUDGETED PORTS
-    # A port with a maximum delay and no budget is shown, not judged: the
-    # model's arcs count the clock latency that the delay ignores.
+
+    # PORTS WITHOUT BUDGET
     for corner, name, flat_setup, model_setup, flat_hold, model_hold in unbudgeted:
         lines.append(f"{corner:<7}{name} (no budget): setup {show(flat_setup)} / {show(model_setup)}, "
                      f"hold {show(flat_hold)} / {show(model_hold)}")
+    for corner, name, clock, flat_value, model_value, excess, end in bounds:
+        lines.append(f"{corner:<7}{name} to {clock}: setup {flat_value:.4f} / {model_value:.4f} ns "
+                     f"(flat / model), the model allows {excess:+.1f} ps, flat ends at {end}")
     lines += arrivals
     (work / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -253,7 +296,8 @@ def main():
     if failures:
         print("model timing: FAIL\n  " + "\n  ".join(failures[:30]))
         sys.exit(1)
-    print(f"model timing: every port within {args.limit_ps:g} ps of flat timing")
+    print(f"model timing: every port within {args.limit_ps:g} ps of flat timing, "
+          f"{', '.join(sorted(bounded)) or 'no bounded port'} at most {args.bound_limit_ps:g} ps optimistic")
 
 
 if __name__ == "__main__":

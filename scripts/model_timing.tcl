@@ -43,6 +43,29 @@ foreach port [get_ports *] {
         [get_property $port slack_max] [get_property $port slack_min]] \t]
 }
 
+# BOUNDED PORTS
+# Worst slack of each port that has a maximum delay and no budget, to each
+# clock that captures it. The paths are picked from the path delay group,
+# since report_checks -from a port does not end on this design.
+foreach clock [all_clocks] {
+    set worst {}
+    foreach path [find_timing_paths -path_group [list {path delay}] -to $clock -path_delay max \
+            -group_path_count 1000000 -endpoint_path_count 1] {
+        set start [get_full_name [get_property $path startpoint]]
+        if {$start ni $::env(BOUNDED)} {
+            continue
+        }
+        set slack [$path slack]
+        if {![dict exists $worst $start] || $slack < [lindex [dict get $worst $start] 0]} {
+            dict set worst $start [list $slack [get_full_name [$path pin]]]
+        }
+    }
+    dict for {start found} $worst {
+        lassign $found slack end
+        puts $out [join [list bounded $start [get_name $clock] [expr {$slack * 1e9}] $end] \t]
+    }
+}
+
 # REFERENCE REGISTERS
 # Early and late clock arrival at each register that the port budgets count
 # from, for the wrapper's budgets.

@@ -252,6 +252,17 @@ save(layout, "gds_die_moved")
 EOF
 made $? layout
 
+# RELEASE 1.0 MODELS
+# Their reset arcs take the synchronizers' clock latency off a maximum delay
+# that ignores it.
+case_folder model_release >/dev/null
+status=0
+for corner in slow typ fast; do
+  rm "$cases/model_release/fwt_$corner.lib"
+  git show "00d2af1:views/fwt_$corner.lib" >"$cases/model_release/fwt_$corner.lib" || status=1
+done
+made $status release
+
 # CASES
 good=$cases/good
 case_folder good >/dev/null
@@ -298,6 +309,11 @@ expect model/good pass '^model timing: every port within' \
 expect model/setup_shifted fail 'slow: setup of fft_in\[10\] is -[0-9]+\.[0-9] ps from the model, over' \
   python3 scripts/model_timing.py --views "$cases/model_setup" --work "$BUILD_DIR/work/model_setup" \
   --flat "$BUILD_DIR/work/model_good" --threads "$THREADS" --corners slow
+for corner in slow typ fast; do
+  expect "model/release_1.0_$corner" fail "^  $corner: core_rst_n to core_clk is \+[0-9]+\.[0-9] ps optimistic" \
+    python3 scripts/model_timing.py --views "$cases/model_release" --work "$BUILD_DIR/work/model_release_$corner" \
+    --flat "$BUILD_DIR/work/model_good" --threads "$THREADS" --corners "$corner"
+done
 
 # SUMMARY
 echo "$total cases, $failures not as wanted, $(( $(date +%s) - start )) s"

@@ -101,6 +101,11 @@ and one cycle of read latency. ``A_DLY`` is tied to 1 and the BIST
 inputs are tied off in the wrappers. Read data is registered at the
 macro's pins with no logic in between.
 
+A wrapper's read data holds from one read until the next read. A cycle
+with a write or with no access leaves it unchanged. The wrappers
+therefore drive ``A_REN`` low during a write, because the macro writes
+through to its output when ``A_REN`` is high with ``A_WEN``.
+
 Branch buffer map
 ~~~~~~~~~~~~~~~~~
 
@@ -253,6 +258,12 @@ butterfly a few places earlier. Stage s + 1 first reads a word that
 stage s wrote at least 2048 - 4h - L cycles before (h <= 256 and L the
 pipeline latency in cycles), which is over 1,000 cycles, so the stages
 follow each other with no gap. Only the end of stage 9 drains.
+
+The engines begin their loads in the same cycle, and from the IFFT start
+to the end of the read-out to the merge they run in lockstep. In every
+cycle each engine is then in the same mode (IFFT, read-out or idle) as
+engine 0, and it raises the last and done flags of its IFFT and the
+last flag of its read-out in the same cycles.
 
 The inputs are 15 bits at most (an 8-bit estimate shifted left by
 seven), and every stage halves, so no intermediate value can exceed the

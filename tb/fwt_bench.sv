@@ -82,6 +82,8 @@ module fwt_bench #(
   longint last_progress = 0;
   longint cycle_cap   = 4000000;
   string  waiting_for = "start";
+  int     memories_watched = 0;   // set by the bound checks, where built in
+  int     engines_watched  = 0;
 
   function automatic void fail(string message);
     $display("BENCH FAIL: %s [run %s, %0.3f ns, core cycle %0d]", message, test_name, $realtime, cycle);
@@ -1516,6 +1518,8 @@ module fwt_bench #(
                    refreshes_complete, refreshes_abandoned, refresh_worst, offset_worst));
     note($sformatf("start rule checked on %0d windows, %0d steps committed during a window read",
                    rule_checked, commits_in_read));
+    note($sformatf("bound checks: read data hold at %0d memories, lockstep at %0d engines",
+                   memories_watched, engines_watched));
     if (missing_pilots > 0) fail($sformatf("%0d scattered pilots had no pil record", missing_pilots));
     if (test_name == "workload") begin
       if (refresh_worst < 0) fail("no refresh completed, so no figures");

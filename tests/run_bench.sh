@@ -44,23 +44,27 @@ done
 status=0
 if [ $need_main = 1 ]; then
   echo "building fwt_tb"
-  build fwt_tb "$BUILD_DIR/fwt_tb" tb/fwt_bench.sv tb/fwt_tb.sv \
+  build fwt_tb "$BUILD_DIR/fwt_tb" tb/fwt_bench.sv tb/fwt_bound_checks.sv tb/fwt_tb.sv \
     || { echo "build of fwt_tb failed, see $BUILD_DIR/fwt_tb/build.log"; exit 1; }
 fi
 if [ $need_engines4 = 1 ]; then
   echo "building fwt_engines4_tb"
-  build fwt_engines4_tb "$BUILD_DIR/fwt_engines4_tb" tb/fwt_bench.sv tests/fwt_engines4_tb.sv \
+  build fwt_engines4_tb "$BUILD_DIR/fwt_engines4_tb" tb/fwt_bench.sv tb/fwt_bound_checks.sv tests/fwt_engines4_tb.sv \
     || { echo "build of fwt_engines4_tb failed, see $BUILD_DIR/fwt_engines4_tb/build.log"; exit 1; }
 fi
 
-# A run passes only when its last own line is BENCH PASS and nothing failed.
+# A run passes only when its last own line is BENCH PASS, nothing failed,
+# and the bound checks sat at all 18 memories and at every engine but 0.
+# A bind whose module is renamed is dropped without a word.
 total=0
 printf '%-10s %-6s %8s\n' run result seconds
 for run in "${wanted[@]}"; do
   if [ "$run" = engines4 ]; then
     program=$BUILD_DIR/fwt_engines4_tb/fwt_engines4_tb
+    bound="bound checks: read data hold at 18 memories, lockstep at 3 engines"
   else
     program=$BUILD_DIR/fwt_tb/fwt_tb
+    bound="bound checks: read data hold at 18 memories, lockstep at 7 engines"
   fi
   log=$BUILD_DIR/$run.log
   start=$(date +%s.%N)
@@ -71,7 +75,8 @@ for run in "${wanted[@]}"; do
   total=$(awk -v a="$total" -v b="$seconds" 'BEGIN { printf "%.2f", a + b }')
   last=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] \
-     && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log"; then
+     && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log" \
+     && grep -q -F "$bound" "$log"; then
     result=pass
   else
     result=FAIL
@@ -79,6 +84,8 @@ for run in "${wanted[@]}"; do
   fi
   printf '%-10s %-6s %8.2f\n' "$run" "$result" "$seconds"
   [ $result = FAIL ] && grep -m 1 -E 'BENCH FAIL|%Error|%Fatal' "$log" | cut -c 1-300
+  [ $result = FAIL ] && [ "$last" = "BENCH PASS" ] && ! grep -q -F "$bound" "$log" \
+    && echo "expected '$bound', got '$(grep -o 'bound checks:.*' "$log")'"
   grep '^FIGURE' "$log"
 done
 printf '%-10s %-6s %8.2f\n' total "" "$total"

@@ -53,6 +53,7 @@ run_step cases "" bash -c 'python3 model/gen_cases.py && python3 model/gen_cases
 # BENCH
 run_step bench "" signoff run signoff/fwt.toml -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff"
 run_step engines4 "" env BUILD_DIR="$out/engines4" tests/run_bench.sh engines4
+run_step bound-checks "" env BUILD_DIR="$out/bound_checks" tests/run_bench.sh
 run_step four-state "" make four-state
 run_step held-words "" make check-held-words
 
@@ -68,6 +69,8 @@ run_step route "" make route eco
 run_step check-route "" make check-route
 run_step clocks clock_tree make check-clocks
 run_step hold-buffers hold_buffer_area make check-hold-buffers
+run_step spares spare_cells make check-spares
+run_step spare-map "" bash -c 'make spare-map && git diff --exit-code --stat spares/spare_map.csv'
 
 # ROUTED NETLIST AND LAYOUT
 run_step equiv "" make equiv

@@ -129,9 +129,9 @@ def check_timing_views(views, work, modes, ports, threads):
     failures += found
     log = (work / "timing.log").read_text() if (work / "timing.log").is_file() else ""
     for corner in ("slow", "typ", "fast"):
-        block = log.split(f"annotation {corner}\n", 1)
-        text = block[1][:2000] if len(block) == 2 else ""
-        if "Found 0 unannotated drivers." not in text or "Found 0 partially unannotated drivers." not in text:
+        found = re.search(rf"^annotation {corner}: (\d+) unannotated drivers on nets, (\d+) partially unannotated,"
+                          rf" (\d+) drivers without a net$", log, re.M)
+        if not found or found[1] != "0" or found[2] != "0":
             failures.append(f"fwt_{corner}.spef: not every driver annotated (log {work / 'timing.log'})")
     read = {row[1]: row[2] for row in rows if row[0] == "port"}
     if rows and read != ports:

@@ -87,8 +87,27 @@ switch -- $::env(READ) {
         step "link fwt.v" { link_design fwt }
         foreach corner $corners {
             step "fwt_$corner.spef" { read_spef -name $corner -corner $corner $views/fwt_$corner.spef }
-            puts "annotation $corner"
-            report_parasitic_annotation -name $corner
+            # A driver with no net, such as a spare cell's output, has
+            # nothing to annotate and is counted apart.
+            sta::redirect_string_begin
+            report_parasitic_annotation -name $corner -report_unannotated
+            set text [sta::redirect_string_end]
+            set unannotated 0
+            set open 0
+            foreach line [split $text \n] {
+                if {[regexp {^\s+(\S+/\S+)\s*$} $line -> name]} {
+                    if {[[get_pins $name] net] ne "NULL"} {
+                        incr unannotated
+                    } else {
+                        incr open
+                    }
+                }
+            }
+            if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+                set partial unknown
+            }
+            puts "annotation $corner: $unannotated unannotated drivers on nets, $partial partially unannotated,\
+                $open drivers without a net"
         }
         step fwt_func.sdc { read_sdc $views/fwt_func.sdc }
         report_worst_slack -max -digits 3

@@ -108,7 +108,7 @@ read_views() {
 
 # BAD TEXT VIEWS
 for name in lef_pin_edge lef_pin_layer lef_extra_tap lef_no_metal3 lef_tap_covered lef_header \
-    lib_no_hold lib_no_pin lib_cut spef_cut sdc_no_port netlist_no_cell model_setup; do
+    lib_no_hold lib_no_pin lib_cut spef_cut spef_net_dropped sdc_no_port netlist_no_cell model_setup; do
   case_folder "$name" >/dev/null
 done
 python3 - "$views" "$cases" <<'EOF'
@@ -196,6 +196,12 @@ write("model_setup", "fwt_slow.lib", lib[:begin] + tables + lib[end:])
 # typ parasitics cut short
 spef = (views / "fwt_typ.spef").read_text()
 write("spef_cut", "fwt_typ.spef", spef[: len(spef) // 2])
+
+# typ parasitics without the third net's block
+blocks = [found.start() for found in re.finditer(r"^\*D_NET ", spef, re.M)]
+if len(blocks) < 4:
+    sys.exit("too few nets in fwt_typ.spef")
+write("spef_net_dropped", "fwt_typ.spef", spef[: blocks[2]] + spef[blocks[3]:])
 
 # shift constraints that name a port the block lacks
 sdc = (views / "fwt_shift.sdc").read_text()
@@ -293,6 +299,7 @@ expect liberty/no_pin fail 'fwt_fast.lib: no port win_first' read_views "$cases/
 expect liberty/cut fail 'fwt_slow.lib.*(Error|exit)' read_views "$cases/lib_cut" liberty
 
 expect timing/good pass '^read-back: timing read back' read_views "$good" timing
+expect timing/spef_net_dropped fail 'fwt_typ.spef: not every driver annotated' read_views "$cases/spef_net_dropped" timing
 expect timing/spef_cut fail 'fwt_typ.spef|timing: (Error|Warning)' read_views "$cases/spef_cut" timing
 expect timing/sdc_no_port fail 'mode_shift: Warning.*scan_spare' read_views "$cases/sdc_no_port" timing
 expect timing/netlist_no_cell fail 'timing: (Warning|Error).*sg13g2_buf_99' read_views "$cases/netlist_no_cell" timing

@@ -48,15 +48,20 @@ report_worst_slack -max -digits 3 >> $reports/global_slack.txt
 report_worst_slack -min -digits 3 >> $reports/global_slack.txt
 write_db $out/global.odb
 
+# DECAP AND FILL
+# The kit's rules want 35% of the die in Activ, and the cells and macros
+# alone give 30%. Decap cells hold about half as much Activ again as fill
+# cells, so they take the free sites, with fill in the gaps that are too
+# narrow. They go in before detailed routing, which then keeps Metal1
+# clear of their shapes (placed after it, they break M1.b).
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $reports/drc.rpt
 check_antennas -report_file $reports/antenna.txt
 
-# FILL
-# Plain fill only, because the decap cells break M1.b.
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-global_connect
 check_placement -verbose -report_file_name $reports/check_placement.txt
 
 # RESULTS

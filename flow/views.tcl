@@ -47,12 +47,13 @@ read_db $::env(FINAL_DB)
 # ABSTRACT AND NETLISTS
 # Every layer that the block uses is closed over the whole die. The abstract
 # goes to router/, where the supply pins are still the TopMetal2 straps of
-# the core grid, and the flow cuts them down to the taps. The fill cells,
-# which outnumber the logic, stay in the power-aware netlist only.
+# the core grid, and the flow cuts them down to the taps. The fill and
+# decap cells, which outnumber the logic, stay in the power-aware netlist
+# only.
 if {$view eq "layout"} {
     file mkdir $out/router
     write_abstract_lef -bloat_occupied_layers $out/router/fwt.lef
-    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $out/fwt.v
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $out/fwt.v
     write_verilog -include_pwr_gnd $out/fwt_pg.v
     exit
 }

@@ -21,7 +21,7 @@ MACROS = {
     "RM_IHPSG13_1P_256x32_c2_bm_bist": 1,
 }
 BOUNDARY = (189, 4)
-FILL = ("sg13g2_fill_1", "sg13g2_fill_2")
+FILL = ("sg13g2_fill_1", "sg13g2_fill_2", "sg13g2_decap_4", "sg13g2_decap_8")
 
 OBSTRUCTED = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 TAP_LAYER = "TopMetal2"
@@ -167,7 +167,7 @@ def check_timing_views(views, work, modes, ports, threads):
         changed = sorted(name for name in set(power) | set(plain) if power[name] != plain[name])
         failures.append(f"fwt_pg.v: instances other than fill differ from fwt.v ({', '.join(changed[:5])})")
     if len(failures) == before:
-        print(f"fwt_pg.v: linked by sta, {sum(power.values())} instances as in fwt.v and {fill} fill cells, "
+        print(f"fwt_pg.v: linked by sta, {sum(power.values())} instances as in fwt.v and {fill} fill and decap cells, "
               f"{counted} supply connections to cells without supply pins")
     return failures
 

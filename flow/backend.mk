@@ -50,11 +50,19 @@ $(FINAL)/fwt.def: $(ECO)/fwt.def flow/final.tcl
 
 $(FINAL)/fwt.v $(FINAL)/fwt.odb: $(FINAL)/fwt.def ;
 
-$(FINAL)/fwt.gds: $(FINAL)/fwt.def flow/gds.py
+$(FINAL)/fwt_unfilled.gds: $(FINAL)/fwt.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd map_file=$(PLATFORM)/sg13g2.map \
 	    -rd "lef_files=$(TECH_LEF) $(LEFS)" -rd "gds_files=$(CELL_GDS)" > $(@D)/gds.log 2>&1 \
 	    || (tail -20 $(@D)/gds.log; exit 1)
 	tail -1 $(@D)/gds.log
+
+# DENSITY FILL
+# The block's abstract keeps the chip from filling over it, so the block
+# meets the kit's density rules with fill of its own.
+$(FINAL)/fwt.gds: $(FINAL)/fwt_unfilled.gds flow/fill.py
+	$(PINNED) klayout -zz -r flow/fill.py -rd in_file=$< -rd out_file=$@ -rd "macros=$(SRAMS)" \
+	    -rd threads=$(THREADS) > $(@D)/fill.log 2>&1 || (tail -20 $(@D)/fill.log; exit 1)
+	tail -1 $(@D)/fill.log
 
 # CHECKS
 # CLOCK REPORT

@@ -68,6 +68,7 @@ reason = "lockup latches where a chain passes from one shift-clock group to the 
 # At this size a release runs the kit's main rules alone, so every run does.
 [decks]
 extra_rules = false
+density = true
 
 # CROSSINGS
 # The register port and the core exchange a request and an acknowledge,

@@ -55,8 +55,50 @@ puts [format "eco: core_clk registers %.3f to %.3f ns at slow, floor %.3f" \
 # LOCKUP LATCHES
 # The tree builder can give a lockup latch a leaf of its own, and a lone
 # latch on a small buffer can arrive ahead of every register. Such a latch
-# takes its clock from the leaf of the flop that launches into it, which
-# also leaves no skew between the two, and its own leaf buffer goes.
+# takes its clock from the leaf of the flop that launches into it, or, where
+# that leaf already has the eight loads that Liberty allows, from the
+# nearest leaf of the same clock group that has room and arrives within the
+# window. Its own leaf buffer goes.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc clock_root {net} {
+    set driver [driver_of $net]
+    while {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+    return $driver
+}
+
+proc free_leaf {launcher latch floor} {
+    set own [[$launcher findITerm CLK] getNet]
+    if {[llength [$own getITerms]] - 1 < 8} {
+        return $own
+    }
+    set root [clock_root $own]
+    lassign [$latch getLocation] x y
+    set best ""
+    set nearest 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match clknet_leaf_* [$net getName]] || $net eq [[$latch findITerm GATE_N] getNet]} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+        if {[llength $loads] >= 8 || [clock_root $net] ne $root} continue
+        set sink [lindex $loads 0]
+        if {[late_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]] < $floor} continue
+        lassign [[driver_of $net] getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $nearest} {
+            set best $net
+            set nearest $distance
+        }
+    }
+    return $best
+}
+
 set latches {}
 foreach inst [$block getInsts] {
     if {[string match scan_lockup_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
@@ -70,18 +112,15 @@ foreach inst $latches {
     if {[llength [$leaf getITerms]] != 2 || [late_arrival [get_pins [$inst getName]/GATE_N]] >= $floor} {
         continue
     }
-    set launcher ""
-    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set launcher [$iterm getInst] }
-    }
-    set buffer ""
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
-    }
+    set launcher [driver_of [[$inst findITerm D] getNet]]
+    set buffer [driver_of $leaf]
     if {$launcher eq "" || $buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
         error "eco: no launching flop or leaf buffer for [$inst getName]"
     }
-    set target [[$launcher findITerm CLK] getNet]
+    set target [free_leaf $launcher $inst $floor]
+    if {$target eq ""} {
+        error "eco: no leaf with room in the group of [$launcher getName] for [$inst getName]"
+    }
     set parent [[$buffer findITerm A] getNet]
     $gate disconnect
     $gate connect $target
@@ -89,7 +128,7 @@ foreach inst $latches {
     odb::dbNet_destroy $leaf
     dict unset arrivals [$inst getName]/GATE_N
     lappend relinked $target $parent
-    puts "eco: [$inst getName] moved to [$target getName], the clock of [$launcher getName]"
+    puts "eco: [$inst getName] moved to [$target getName], beside [$launcher getName]"
 }
 
 set leaves {}

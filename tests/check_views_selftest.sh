@@ -258,16 +258,36 @@ save(layout, "gds_die_moved")
 EOF
 made $? layout
 
-# RELEASE 1.0 MODELS
-# Their reset arcs take the synchronizers' clock latency off a maximum delay
-# that ignores it.
-case_folder model_release >/dev/null
-status=0
-for corner in slow typ fast; do
-  rm "$cases/model_release/fwt_$corner.lib"
-  git show "00d2af1:views/fwt_$corner.lib" >"$cases/model_release/fwt_$corner.lib" || status=1
-done
-made $status release
+# OPTIMISTIC RESET ARCS
+# As in the models of release 1.0, every setup arc of core_rst_n lets the
+# reset arrive later than flat timing does, here by 1.5 ns.
+case_folder model_reset >/dev/null
+python3 - "$views" "$cases/model_reset" <<'EOF'
+import re
+import sys
+from pathlib import Path
+
+views, folder = Path(sys.argv[1]), Path(sys.argv[2])
+for corner in ("slow", "typ", "fast"):
+    text = (views / f"fwt_{corner}.lib").read_text()
+    start = text.index('pin("core_rst_n")')
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    pin = text[start:end]
+    tables = re.findall(r"setup_rising;\s*rise_constraint\(\w+\) \{\s*values\(([^)]*)\)", pin)
+    if len(tables) != 2:
+        sys.exit(f"fwt_{corner}.lib: {len(tables)} setup tables on core_rst_n, 2 expected")
+    for table in tables:
+        earlier = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number[0]) - 1.5:.5f}", table)
+        pin = pin.replace(table, earlier)
+    path = folder / f"fwt_{corner}.lib"
+    path.unlink()
+    path.write_text(text[:start] + pin + text[end:])
+EOF
+made $? reset
 
 # CASES
 good=$cases/good
@@ -317,8 +337,8 @@ expect model/setup_shifted fail 'slow: setup of fft_in\[10\] is -[0-9]+\.[0-9] p
   python3 scripts/model_timing.py --views "$cases/model_setup" --work "$BUILD_DIR/work/model_setup" \
   --flat "$BUILD_DIR/work/model_good" --threads "$THREADS" --corners slow
 for corner in slow typ fast; do
-  expect "model/release_1.0_$corner" fail "^  $corner: core_rst_n to core_clk is \+[0-9]+\.[0-9] ps optimistic" \
-    python3 scripts/model_timing.py --views "$cases/model_release" --work "$BUILD_DIR/work/model_release_$corner" \
+  expect "model/reset_optimistic_$corner" fail "^  $corner: core_rst_n to core_clk is \+1[45][0-9][0-9]\.[0-9] ps optimistic" \
+    python3 scripts/model_timing.py --views "$cases/model_reset" --work "$BUILD_DIR/work/model_reset_$corner" \
     --flat "$BUILD_DIR/work/model_good" --threads "$THREADS" --corners "$corner"
 done
 

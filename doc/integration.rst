@@ -85,6 +85,12 @@ lines that run side by side for over 50 um where one is wider than
 5 um. A chip line outside the block therefore keeps that distance
 without further care.
 
+Because the abstract is closed, the chip's fill must stay off the
+block. The block's GDS holds its own fill and decap cells, and the
+whole die meets the kit's density rules alone (Activ 38.9%, Metal1 to
+Metal5 40 to 47%, TopMetal1 and TopMetal2 39%, from the density report
+of the extra-rules run on the release layout).
+
 Supply
 ------
 
@@ -249,7 +255,7 @@ seven sg13g2_tielo cells that hold every input low. Outputs are open.
 written by ``make spare-map`` from the final layout. Every logic cell
 outside the channels lies within 220 um of a cluster's centre. The
 input buffers of the north edge and the few repair buffers in the
-channels lie up to 455 um from one, since the channels take no spares.
+channels lie up to 454 um from one, since the channels take no spares.
 
 A metal-only change uses the spares as follows:
 

@@ -7,7 +7,7 @@ plan and the requirements later. Each row gives the failing case as it
 was found, its severity, the fix now in :doc:`plan` and
 :doc:`interface`, and the test or run that covers it. Bench runs are
 named by their plusargs. The last column gives each result in the
-release run, run 10 (commit 00d2af1), from sign-off's bench, faults and
+release run, run 13 (commit a466458), from sign-off's bench, faults and
 goals checks and the own checks that followed it.
 
 First review
@@ -130,7 +130,7 @@ First review
      - Hold-buffer area check on every routed layout (``make check-
        hold-buffers``) and the SRAM clock offsets of ``make check-
        clocks``.
-     - hold buffers 0.74% of the cell area; SRAM clocks 0.69 to 1.02
+     - hold buffers 0.78% of the cell area; SRAM clocks 0.70 to 0.94
        ns early at slow.
 
 

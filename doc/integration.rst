@@ -113,14 +113,14 @@ VSS  27.62    986.4, 2,301.6 (south)
 The specification allows 2% of the supply per rail at 1.25 times the
 power of the sustained workload and of the scan shift. The block's own
 drop, with ideal sources at the taps, is given in the table, from the
-release run, run 10. The chip grid's drop to the taps adds to it, so the grid
-must hold its own share within the rest of the 2%.
+release run, run 13. The chip grid's drop to the taps adds to it, so
+the grid must hold its own share within the rest of the 2%.
 
 ===== ============== ============= =============== ==================
 mode  power (1.25x)  VDD drop      VSS drop        left for the grid
 ===== ============== ============= =============== ==================
-func  162.2 mW       0.928%        0.795%          1.07%
-shift 72.0 mW        0.298%        0.293%          1.70%
+func  161.3 mW       0.998%        0.800%          1.00%
+shift 71.9 mW        0.318%        0.305%          1.68%
 ===== ============== ============= =============== ==================
 
 Clocks
@@ -138,12 +138,12 @@ gives them.
 ========= ====== ======= ======= ======= ============ ========================
 clock     corner minimum mean    maximum port regs    SRAMs ahead of the mean
 ========= ====== ======= ======= ======= ============ ========================
-core_clk  slow   2.082   2.233   2.377   within 0.123  0.687-1.024
-core_clk  typ    1.362   1.443   1.520   within 0.070  0.389-0.622
-core_clk  fast   0.825   0.863   0.910   within 0.031  0.182-0.339
-reg_clk   slow   2.574   2.584   2.587   within 0.010  \-
-reg_clk   typ    1.628   1.635   1.636   within 0.007  \-
-reg_clk   fast   0.987   0.990   0.992   within 0.003  \-
+core_clk  slow   2.073   2.212   2.346   within 0.139  0.704-0.940
+core_clk  typ    1.360   1.432   1.504   within 0.071  0.393-0.570
+core_clk  fast   0.833   0.862   0.891   within 0.030  0.180-0.329
+reg_clk   slow   2.587   2.594   2.598   within 0.008  \-
+reg_clk   typ    1.637   1.641   1.644   within 0.004  \-
+reg_clk   fast   0.993   0.994   0.995   within 0.001  \-
 ========= ====== ======= ======= ======= ============ ========================
 
 All figures are in ns. The chip should balance ``core_clk`` at the
@@ -161,18 +161,17 @@ Liberty models ``views/fwt_slow.lib``, ``fwt_typ.lib`` and
 block's clock pins: setup and hold for 424 inputs and clock-to-output
 for 419 outputs. ``make views-check`` times each model in a wrapper with
 the budgets and compares every port with flat timing of the routed
-netlist at the same corner. Worst port slacks agree within 3 ps. The
-largest difference is 57 ps at slow, on ``scan_in[8]``, whose long wire
-the model lumps into its pin capacitance. Outputs agree within 7 ps and
-other inputs within 30 ps.
+netlist at the same corner. Worst port slacks agree within 20 ps. The
+largest difference is 63 ps at slow, on ``scan_in[8]``, whose long wire
+the model lumps into its pin capacitance.
 
 ========= ================= =================
 corner    worst setup (ns)  worst hold (ns)
           flat / model      flat / model
 ========= ================= =================
-slow      1.797 / 1.797     0.294 / 0.293
-typ       2.699 / 2.698     0.169 / 0.169
-fast      3.242 / 3.239     0.098 / 0.095
+slow      1.982 / 1.986     0.333 / 0.337
+typ       2.823 / 2.825     0.192 / 0.194
+fast      3.326 / 3.306     0.105 / 0.105
 ========= ================= =================
 
 The ``core_rst_n`` arcs are written from flat timing, as the reset's

@@ -4,10 +4,12 @@ Runs
 Each row is one run of the flow at full size. Setup figures are at
 slow_1p08V_125C in func, hold at the same corner before the clock tree
 and at fast_1p32V_m40C after it, in all three modes from run 5 on. Runs
-5 to 10 are full sign-off runs on the GDS; run 9 is ``make signoff``
-from a clean clone with ``--record``, run 10 the same with
-``--release``. The records give cause and
-fix.
+5 to 10, 12 and 13 are full sign-off runs on the GDS. Run 9 is ``make
+signoff`` from a clean clone with ``--record`` and run 10 the same with
+``--release`` (version 1.0). Run 11 took the spare layout through
+partial sign-off runs, run 12 is ``--record`` and run 13 ``--release``
+(version 1.1), and run 14 the kit's extra DRC rules alone on the 1.1
+layout. The records give cause and fix.
 
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================
 run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util.      record
@@ -22,4 +24,8 @@ run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util
 8     sign-off     +1.087    0         +0.093    0        0     1.54 mm2    65.5%      :doc:`r08_closure`
 9     sign-off     +1.087    0         +0.093    0        0     1.54 mm2    65.5%      :doc:`r08_closure`
 10    release      +1.087    0         +0.093    0        0     1.54 mm2    65.5%      :doc:`r10_release`
+11    sign-off     +1.125    0         +0.098    0        130   1.56 mm2    65.7%      :doc:`r11_spares`
+12    sign-off     +1.075    0         +0.105    0        0     1.56 mm2    65.7%      :doc:`r12_release`
+13    release      +1.075    0         +0.105    0        0     1.56 mm2    65.7%      :doc:`r12_release`
+14    extra DRC    \-        \-        \-        \-       open  \-          \-         :doc:`r14_extra_rules`
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

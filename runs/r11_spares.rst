@@ -80,6 +80,8 @@ Sign-off's size, structure, equiv, crossings, antenna, placement, grid,
 macros, parasitics, electrical, slack, corners, rtl, exceptions, clocks,
 constrained, sdc, power, ir and lvs checks passed on the spare layout
 with no new entry in the configuration. Its drc check passed every main
-rule and failed only the density rules, which release 1.1 turns on and
-which need the fill of run 12. The equivalence of the routed netlist
+rule and failed only the density rules, which release 1.1 turns on: 130
+markers on Activ and Metal1 to Metal5, global and in 800 um windows.
+The tiled fill of the GDS and the decap cells of the routing stage meet
+them from run 12 on. The equivalence of the routed netlist
 with the RTL and the scan shift simulation passed.

@@ -27,5 +27,5 @@ run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util
 11    sign-off     +1.125    0         +0.098    0        130   1.56 mm2    65.7%      :doc:`r11_spares`
 12    sign-off     +1.075    0         +0.105    0        0     1.56 mm2    65.7%      :doc:`r12_release`
 13    release      +1.075    0         +0.105    0        0     1.56 mm2    65.7%      :doc:`r12_release`
-14    extra DRC    \-        \-        \-        \-       open  \-          \-         :doc:`r14_extra_rules`
+14    extra DRC    \-        \-        \-        \-       283   \-          \-         :doc:`r14_extra_rules`
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

@@ -64,6 +64,20 @@ $(FINAL)/fwt.gds: $(FINAL)/fwt_unfilled.gds flow/fill.py
 	    -rd threads=$(THREADS) > $(@D)/fill.log 2>&1 || (tail -20 $(@D)/fill.log; exit 1)
 	tail -1 $(@D)/fill.log
 
+# The fill ends with a space and width check of its own shapes, merged as
+# the kit's fill rules read them. Without the removal of close pairs it must
+# fail on this layout.
+.PHONY: fill-self-test
+fill-self-test: $(FINAL)/fwt_unfilled.gds flow/fill.py
+	mkdir -p $(BUILD)/fill_self_test && rm -f $(BUILD)/fill_self_test/fwt.gds
+	$(PINNED) klayout -zz -r flow/fill.py -rd in_file=$< -rd out_file=$(BUILD)/fill_self_test/fwt.gds \
+	    -rd "macros=$(SRAMS)" -rd threads=$(THREADS) -rd repair=0 > $(BUILD)/fill_self_test/fill.log 2>&1; \
+	status=$$?; grep "FAIL" $(BUILD)/fill_self_test/fill.log; \
+	if [ $$status -eq 1 ] && grep -q "^fill: FAIL" $(BUILD)/fill_self_test/fill.log \
+	    && [ ! -e $(BUILD)/fill_self_test/fwt.gds ]; then \
+	    echo "fill-self-test: the fill check failed with status 1 as expected, and wrote no GDS"; \
+	else echo "fill-self-test: FAIL, status $$status"; tail -5 $(BUILD)/fill_self_test/fill.log; exit 1; fi
+
 # CHECKS
 # CLOCK REPORT
 # Clock pins of the final layout at slow, typical and fast, extracted.

@@ -3,6 +3,13 @@ from pathlib import Path
 
 import pya
 
+
+def fail(message):
+    """Stop with exit status 1. The layout viewer's batch mode ends with
+    status 0 on sys.exit with a message, and prints nothing."""
+    print(message, file=sys.stderr, flush=True)
+    sys.exit(1)
+
 # Variables from the command line (-rd NAME=VALUE).
 def_file = globals()["def_file"]
 out_file = globals()["out_file"]
@@ -25,14 +32,14 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 if top is None or top.name != "fwt":
-    sys.exit(f"gds: expected the top cell fwt in {def_file}")
+    fail(f"gds: expected the top cell fwt in {def_file}")
 
 # EMPTY CELLS
 # A cell that the DEF places must have come from the kit's GDS.
 empty = sorted({layout.cell(index).name for index in top.each_child_cell()
                 if layout.cell(index).is_empty()})
 if empty:
-    sys.exit(f"gds: no layout for {', '.join(empty)}")
+    fail(f"gds: no layout for {', '.join(empty)}")
 
 layout.write(out_file)
 print(f"gds: wrote {out_file} with {top.child_instances()} instances")

@@ -97,6 +97,7 @@ run_step own-checks-selftest "" env BUILD_DIR="$out/own_checks_selftest" tests/o
 run_step route-selftest "" tests/check_route_selftest.sh
 run_step ir-selftest "" env BUILD_DIR="$out/ir_selftest" tests/check_ir_selftest.sh
 run_step tm2-selftest "" env BUILD_DIR="$out/tm2_selftest" tests/check_tm2_selftest.sh
+run_step fill-selftest "" make fill-self-test
 run_step scan-shift-selftest "" make scan-shift-self-test
 run_step equiv-selftest "" make equiv-selftest
 run_step views-selftest "" make views-self-test

@@ -7,7 +7,7 @@ plan and the requirements later. Each row gives the failing case as it
 was found, its severity, the fix now in :doc:`plan` and
 :doc:`interface`, and the test or run that covers it. Bench runs are
 named by their plusargs. The last column gives each result in the
-release run, run 13 (commit a466458), from sign-off's bench, faults and
+release run, run 16 (commit 167c6c7), from sign-off's bench, faults and
 goals checks and the own checks that followed it.
 
 First review

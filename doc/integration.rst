@@ -89,7 +89,9 @@ Because the abstract is closed, the chip's fill must stay off the
 block. The block's GDS holds its own fill and decap cells, and the
 whole die meets the kit's density rules alone (Activ 38.9%, Metal1 to
 Metal5 40 to 47%, TopMetal1 and TopMetal2 39%, from the density report
-of the extra-rules run on the release layout).
+of run 15, the extra-rules run on the release layout). That run of the
+kit's extra rules, its maximal deck with the fill rules included, found
+no marker in the block.
 
 Supply
 ------
@@ -113,7 +115,7 @@ VSS  27.62    986.4, 2,301.6 (south)
 The specification allows 2% of the supply per rail at 1.25 times the
 power of the sustained workload and of the scan shift. The block's own
 drop, with ideal sources at the taps, is given in the table, from the
-release run, run 13. The chip grid's drop to the taps adds to it, so
+release run, run 16. The chip grid's drop to the taps adds to it, so
 the grid must hold its own share within the rest of the 2%.
 
 ===== ============== ============= =============== ==================

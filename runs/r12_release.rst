@@ -40,6 +40,8 @@ release layout:
 A first fill placed its shapes off the kit's 5 nm grid at the tile
 edges (about 3.5 million ``*_filler_Offgrid`` markers). The tile cut now
 stays on the grid, and the fill script stops if any shape is off it.
+(Correction: until commit e0d0093 that stop ended with status 0 and
+would not have stopped ``make``; see :doc:`r15_fill_space`.)
 
 Lockup latch and fanout
 -----------------------

@@ -89,9 +89,9 @@ Because the abstract is closed, the chip's fill must stay off the
 block. The block's GDS holds its own fill and decap cells, and the
 whole die meets the kit's density rules alone (Activ 38.9%, Metal1 to
 Metal5 40 to 47%, TopMetal1 and TopMetal2 39%, from the density report
-of run 15, the extra-rules run on the release layout). That run of the
-kit's extra rules, its maximal deck with the fill rules included, found
-no marker in the block.
+of run 15, the extra-rules run on the release layout). The kit's extra
+rules, its maximal deck with the fill rules included, found no marker
+in the block (runs 15 and 17).
 
 Supply
 ------

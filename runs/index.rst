@@ -9,8 +9,9 @@ signoff`` from a clean clone with ``--record`` and run 10 the same with
 ``--release`` (version 1.0). Run 11 took the spare layout through
 partial sign-off runs, run 12 is ``--record`` and run 13 ``--release``
 (version 1.1), and run 14 the kit's extra DRC rules alone on the 1.1
-layout. Run 15 runs the extra rules again on the fixed fill, and run 16
-repeats the 1.1 release on it. The records give cause and fix.
+layout. Run 15 runs the extra rules again on the fixed fill, run 16
+repeats the 1.1 release on it, and run 17 repeats run 15 with the open
+items empty. The records give cause and fix.
 
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================
 run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util.      record
@@ -31,4 +32,5 @@ run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util
 14    extra DRC    \-        \-        \-        \-       283   \-          \-         :doc:`r14_extra_rules`
 15    extra DRC    \-        \-        \-        \-       0     \-          \-         :doc:`r15_fill_space`
 16    release      +1.075    0         +0.105    0        0     1.56 mm2    65.7%      :doc:`r15_fill_space`
+17    extra DRC    \-        \-        \-        \-       0     \-          \-         :doc:`r15_fill_space`
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

@@ -1,5 +1,5 @@
-Runs 15 and 16: fill space, the extra rules again and the release
-=================================================================
+Runs 15 to 17: fill space, the extra rules again and the release
+================================================================
 
 Run 14 ran the kit's extra DRC rules on the 1.1 layout and found 283
 markers of M1Fil.b to M5Fil.b in the kit's maximal deck, each a space
@@ -121,11 +121,9 @@ extra        the kit's maximal deck with recommended      283       0        17:
 
 No part found a marker. The run's verdict is FAIL only because
 ``signoff/pending`` still listed run 14's row, under which nothing
-failed any more; commit 167c6c7 removes the row. The run was not
-repeated with the list empty, since it takes two and a half hours and
-can't run beside a release run (below), so the last verdict of the
-extra rules reads FAIL for that reason alone. The density report
-equals run 14's but for Metal2, 39.91% against 39.92%.
+failed any more; commit 167c6c7 removes the row, and run 17 (below)
+repeats the run with the list empty. The density report equals run
+14's but for Metal2, 39.91% against 39.92%.
 
 Release attempts beside run 15
 ------------------------------
@@ -225,3 +223,24 @@ the same 220 shapes and found no marker pair. The IR reports are in
 ``runs/r16_ir_func.rpt`` and ``runs/r16_ir_shift.rpt``. The picture
 comes from the routed DEF, which did not change, so
 ``doc/images/fwt_routed.png`` stands.
+
+Run 17: the extra rules with the list empty
+-------------------------------------------
+
+Run 17 repeats run 15 on the same GDS (BUILD as in run 15, whose GDS
+holds the same geometry as run 16's) from commit eca8dcd, with
+``signoff/pending`` empty. It ran beside the CI run of that commit and
+took 2 h 16 min (18:31 to 20:47), the maximal deck 7,277 s:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+
+   PASS  drc          3 of 3 items passed, 8168 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+   SIGNOFF PARTIAL fwt_extra (not signed off): 1 passed; not run: lock, design, ...
+
+Every part, density, wells, front, back and the maximal deck, found 0
+markers, and sign-off's drc check passed with the kit's extra rules.
+The run is partial by design (``--only drc``); the full sign-off of the
+same layout is run 16.

@@ -132,6 +132,7 @@ module fwt #(
   fwt_regs u_regs (
     .clk             (clk_group[3]),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),
@@ -165,6 +166,7 @@ module fwt #(
   );
 
   // WINDOW CONTROLLER
+  logic             sample_valid;
   logic             ring_accept;
   logic [1:0]       ring_slot;
   logic [9:0]       ring_word;
@@ -180,6 +182,7 @@ module fwt #(
   fwt_window_ctrl u_window (
     .clk            (clk_group[0]),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .run            (run),
     .arm            (arm),
     .guard          (guard),
@@ -187,6 +190,7 @@ module fwt #(
     .window_begun   (window_begun),
     .windows        (windows),
     .smp_valid      (smp_valid),
+    .sample_valid   (sample_valid),
     .ring_accept    (ring_accept),
     .ring_slot      (ring_slot),
     .ring_word      (ring_word),
@@ -229,6 +233,7 @@ module fwt #(
   fwt_pilot_tap u_pilot (
     .clk           (clk_group[1]),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .run           (run),
     .arm           (arm),
     .bus_valid     (stage_valid),
@@ -257,7 +262,9 @@ module fwt #(
     ) u_buffer (
       .clk            (clk_group[b % 4]),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .sample         (smp_data[20*b +: 20]),
+      .sample_valid   (sample_valid),
       .ring_accept    (ring_accept),
       .ring_slot      (ring_slot),
       .ring_word      (ring_word),

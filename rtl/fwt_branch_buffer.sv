@@ -4,9 +4,11 @@ module fwt_branch_buffer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // samples from the port and the pack position from the window controller
   input  logic [19:0] sample,
+  input  logic        sample_valid,       // sample_input holds a sample of the port
   input  logic        ring_accept,
   input  logic [1:0]  ring_slot,
   input  logic [9:0]  ring_word,
@@ -35,23 +37,77 @@ module fwt_branch_buffer #(
   localparam logic [9:0] PILOT_BASE = 10'd854;
   localparam logic [7:0] LAST_WORD = 8'd142;
 
+  // GATES OPEN IN RESET
+  // Every clock gate of this unit is open while the core reset is asserted
+  // and at the first edge after it, so that a register without reset sees
+  // a clock edge during reset, as the ungated registers do.
+  logic gates_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gates_open <= 1'b1;
+    else
+      gates_open <= 1'b0;
+  end
+
   // SAMPLE PACKING
   logic [19:0] sample_input;
   logic [19:0] sample_aligned;
   logic [39:0] pack;
   logic        ring_complete;
 
+  // CLOCK GATES
+  // Each register group below loads only on its own condition, so its
+  // clock is stopped otherwise. Every gate is open while the core reset is
+  // asserted and in scan shift.
+  logic clk_aligned;
+  logic clk_pack_low;
+  logic clk_pack_high;
+  logic clk_ring;
+  logic clk_pilot;
+  logic clk_read;
+  logic [1:0] clk_stash;
+  logic clk_send;
+  logic clk_window_word;
+  logic clk_window_sample;
+
+  logic        window_returned;         // the word read at the last edge is at the macro's output
+  logic        window_shown;            // window_sample holds a selected sample
+  logic        stash_write;
+  logic [1:0]  stash_enable;
+
+  // The port's sample is taken in every cycle: its valid arrives late in
+  // the cycle, and the next stage loads only on that valid.
   always_ff @(posedge clk) begin
-    sample_input   <= sample;
+    sample_input <= sample;
+  end
+
+  fwt_clock_gate u_gate_aligned (
+    .clk (clk), .enable (sample_valid || gates_open), .test_enable (scan_en), .gated_clk (clk_aligned));
+
+  always_ff @(posedge clk_aligned) begin
     sample_aligned <= sample_input;
   end
 
-  always_ff @(posedge clk) begin
-    if (ring_accept && ring_slot == 2'd0)
-      pack[19:0] <= sample_aligned;
-    if (ring_accept && ring_slot == 2'd1)
-      pack[39:20] <= sample_aligned;
+  fwt_clock_gate u_gate_pack_low (
+    .clk (clk), .enable ((ring_accept && ring_slot == 2'd0) || gates_open), .test_enable (scan_en),
+    .gated_clk (clk_pack_low));
+  fwt_clock_gate u_gate_pack_high (
+    .clk (clk), .enable ((ring_accept && ring_slot == 2'd1) || gates_open), .test_enable (scan_en),
+    .gated_clk (clk_pack_high));
+
+  logic [19:0] pack_low;
+  logic [19:0] pack_high;
+
+  always_ff @(posedge clk_pack_low) begin
+    pack_low <= sample_aligned;
   end
+
+  always_ff @(posedge clk_pack_high) begin
+    pack_high <= sample_aligned;
+  end
+
+  assign pack = {pack_high, pack_low};
 
   assign ring_complete = ring_accept && ring_slot == 2'd2;
 
@@ -70,16 +126,20 @@ module fwt_branch_buffer #(
 
   assign pilot_take = pilot_valid && pilot_branch == 3'(BRANCH);
 
-  always_ff @(posedge clk) begin
-    if (ring_complete) begin
-      ring_address <= ring_word;
-      ring_data    <= {sample_aligned, pack};
-    end
-    if (pilot_take) begin
-      pilot_pending_address <= pilot_address;
-      pilot_pending_slot    <= pilot_slot;
-      pilot_pending_data    <= pilot_data;
-    end
+  fwt_clock_gate u_gate_ring (
+    .clk (clk), .enable (ring_complete || gates_open), .test_enable (scan_en), .gated_clk (clk_ring));
+  fwt_clock_gate u_gate_pilot (
+    .clk (clk), .enable (pilot_take || gates_open), .test_enable (scan_en), .gated_clk (clk_pilot));
+
+  always_ff @(posedge clk_ring) begin
+    ring_address <= ring_word;
+    ring_data    <= {sample_aligned, pack};
+  end
+
+  always_ff @(posedge clk_pilot) begin
+    pilot_pending_address <= pilot_address;
+    pilot_pending_slot    <= pilot_slot;
+    pilot_pending_data    <= pilot_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -148,13 +208,26 @@ module fwt_branch_buffer #(
   );
 
   // READ DATA
-  // Taken every cycle with nothing in front of the flop, because the macro's
-  // clock to output leaves under a nanosecond at the slow corner.
+  // Taken at the edge after each read with nothing in front of the flop,
+  // because the macro's clock to output leaves under a nanosecond at the
+  // slow corner. A read is a window read or a granted load read; the macro's
+  // output changes at no other edge.
   logic [63:0] read_word;
   logic        load_issued;
   logic        load_returned;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      window_returned <= 1'b0;
+    else
+      window_returned <= window_read;
+  end
+
+  fwt_clock_gate u_gate_read (
+    .clk (clk), .enable (load_issued || window_returned || gates_open), .test_enable (scan_en),
+    .gated_clk (clk_read));
+
+  always_ff @(posedge clk_read) begin
     read_word <= memory_read_data;
   end
 
@@ -230,24 +303,55 @@ module fwt_branch_buffer #(
   end
 
   // a full stash is written at its head in the same edge that frees it
-  always_ff @(posedge clk) begin
-    if (load_returned)
-      stash[stash_head ^ stash_count[0]] <= read_word;
+  assign stash_write = load_returned;
+  assign stash_enable[0] = stash_write && !(stash_head ^ stash_count[0]);
+  assign stash_enable[1] = stash_write && (stash_head ^ stash_count[0]);
+
+  for (genvar k = 0; k < 2; k++) begin : g_stash
+    fwt_clock_gate u_gate_stash (
+      .clk (clk), .enable (stash_enable[k] || gates_open), .test_enable (scan_en), .gated_clk (clk_stash[k]));
+
+    logic [63:0] entry;
+
+    always_ff @(posedge clk_stash[k]) begin
+      entry <= read_word;
+    end
+
+    assign stash[k] = entry;
   end
 
-  always_ff @(posedge clk) begin
+  // ld_data is taken by the engine when ld_valid, which follows sending
+  fwt_clock_gate u_gate_send (
+    .clk (clk), .enable (sending || gates_open), .test_enable (scan_en), .gated_clk (clk_send));
+
+  always_ff @(posedge clk_send) begin
     ld_data <= stash[stash_head][16 * send_slot +: 16];
   end
 
   // WINDOW SAMPLES
+  // window_sample loads on its own valid or on the select, so that it loads
+  // zero once after the last sample of a window.
   logic [59:0] window_word_data;
 
-  always_ff @(posedge clk) begin
-    if (window_capture)
-      window_word_data <= read_word[59:0];
+  fwt_clock_gate u_gate_window_word (
+    .clk (clk), .enable (window_capture || gates_open), .test_enable (scan_en), .gated_clk (clk_window_word));
+
+  always_ff @(posedge clk_window_word) begin
+    window_word_data <= read_word[59:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      window_shown <= 1'b0;
+    else
+      window_shown <= window_select;
+  end
+
+  fwt_clock_gate u_gate_window_sample (
+    .clk (clk), .enable (window_select || window_shown || gates_open), .test_enable (scan_en),
+    .gated_clk (clk_window_sample));
+
+  always_ff @(posedge clk_window_sample) begin
     if (!window_select)
       window_sample <= 20'd0;
     else if (window_slot == 2'd0)

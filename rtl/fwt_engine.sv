@@ -5,6 +5,7 @@ module fwt_engine #(
   input  logic                clk,
   input  logic                clk_mem,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                clear,
 
   input  logic                ld_start,
@@ -69,6 +70,19 @@ module fwt_engine #(
     end
   endfunction
 
+  // GATES OPEN IN RESET
+  // Every clock gate of this unit is open while the core reset is asserted
+  // and at the first edge after it, so that a register without reset sees
+  // a clock edge during reset, as the ungated registers do.
+  logic gates_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gates_open <= 1'b1;
+    else
+      gates_open <= 1'b0;
+  end
+
   mode_t mode;
   logic  active;                          // IR of the upper branch with NB = 2
   logic  port;                            // buffer and IR of the branch in work
@@ -102,7 +116,22 @@ module fwt_engine #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  // The read data is taken at the edge after each read, and the macro's
+  // output changes at no other edge.
+  logic ram_read;
+  logic clk_ir;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ram_read <= 1'b0;
+    else
+      ram_read <= (|ram_enable) && !ram_write;
+  end
+
+  fwt_clock_gate u_gate_ir (
+    .clk (clk), .enable (ram_read || gates_open), .test_enable (scan_en), .gated_clk (clk_ir));
+
+  always_ff @(posedge clk_ir) begin
     ir_q <= ram_read_data;
   end
 
@@ -264,8 +293,9 @@ module fwt_engine #(
       end
       IFFT: begin
         if (slot == 2'd3 || slot == 2'd0) begin
-          next_enable[port] = read_on;
+          // a stage-0 operand beyond the last pilot is zero, so it is not read
           next_zero = (read_stage == 4'd0) && (bitrev10(read_address) >= PILOTS);
+          next_enable[port] = read_on && !next_zero;
         end else begin
           next_enable[port] = write_low || write_power;
           next_write = 1'b1;
@@ -354,57 +384,84 @@ module fwt_engine #(
 
   assign operand = zero_data ? 32'd0 : ir_q[port];
 
+  // CLOCK GATES
+  // Below the engine's own gate: the butterfly registers load in one slot of
+  // four, the multipliers in the IFFT, and the write data in the load and in
+  // the IFFT's write-data slots.
+  logic in_ifft;
+  logic clk_slot0;
+  logic clk_slot2;
+  logic clk_slot3;
+  logic clk_power;
+  logic clk_multiply;
+  logic clk_write_data;
+
+  assign in_ifft = mode == IFFT;
+
+  fwt_clock_gate u_gate_slot0 (
+    .clk (clk), .enable ((in_ifft && slot == 2'd0) || gates_open), .test_enable (scan_en), .gated_clk (clk_slot0));
+  fwt_clock_gate u_gate_slot2 (
+    .clk (clk), .enable ((in_ifft && slot == 2'd2) || gates_open), .test_enable (scan_en), .gated_clk (clk_slot2));
+  fwt_clock_gate u_gate_slot3 (
+    .clk (clk), .enable ((in_ifft && slot == 2'd3) || gates_open), .test_enable (scan_en), .gated_clk (clk_slot3));
+
+  fwt_clock_gate u_gate_power (
+    .clk (clk), .enable ((in_ifft && !slot[1]) || gates_open), .test_enable (scan_en), .gated_clk (clk_power));
+  fwt_clock_gate u_gate_multiply (
+    .clk (clk), .enable (in_ifft || gates_open), .test_enable (scan_en), .gated_clk (clk_multiply));
+  fwt_clock_gate u_gate_write_data (
+    .clk (clk), .enable (mode == LOAD || (in_ifft && slot[0] != slot[1]) || gates_open), .test_enable (scan_en),
+    .gated_clk (clk_write_data));
+
   // the store changes the broadcast once a butterfly, two cycles ahead of this load
-  always_ff @(posedge clk) begin
-    if (mode == IFFT && slot == 2'd2) begin
-      twiddle_cos <= tw_cos;
-      twiddle_sin <= tw_sin;
-      twiddle_swap <= tw_swap;
-    end
+  always_ff @(posedge clk_slot2) begin
+    twiddle_cos <= tw_cos;
+    twiddle_sin <= tw_sin;
+    twiddle_swap <= tw_swap;
   end
 
   // operands: B times (C, S) in slots 3 and 0, squares of A' and B' in slots 1 and 2
-  always_ff @(posedge clk) begin
-    if (mode == IFFT) begin
-      case (slot)
-        2'd2: begin
-          operand_a <= operand;
-          operand_a_late <= operand_a;
-          swap_late <= twiddle_swap;
-        end
-        2'd3: begin
-          operand_bq <= operand[15:0];
-          mul_x[0] <= operand[31:16];
-          mul_y[0] <= twiddle_cos;
-          mul_x[1] <= operand[31:16];
-          mul_y[1] <= twiddle_sin;
-        end
-        2'd0: begin
-          mul_x[0] <= operand_bq;
-          mul_y[0] <= twiddle_sin;
-          mul_x[1] <= operand_bq;
-          mul_y[1] <= twiddle_cos;
-        end
-        default: begin
-        end
-      endcase
-      if (slot == 2'd1) begin
+  always_ff @(posedge clk_slot2) begin
+    operand_a <= operand;
+    operand_a_late <= operand_a;
+    swap_late <= twiddle_swap;
+  end
+
+  always_ff @(posedge clk_slot3) begin
+    operand_bq <= operand[15:0];
+  end
+
+  always_ff @(posedge clk_multiply) begin
+    case (slot)
+      2'd3: begin
+        mul_x[0] <= operand[31:16];
+        mul_y[0] <= twiddle_cos;
+        mul_x[1] <= operand[31:16];
+        mul_y[1] <= twiddle_sin;
+      end
+      2'd0: begin
+        mul_x[0] <= operand_bq;
+        mul_y[0] <= twiddle_sin;
+        mul_x[1] <= operand_bq;
+        mul_y[1] <= twiddle_cos;
+      end
+      2'd1: begin
         mul_x[0] <= result_a[31:16];
         mul_y[0] <= result_a[31:16];
         mul_x[1] <= result_a[15:0];
         mul_y[1] <= result_a[15:0];
       end
-      if (slot == 2'd2) begin
+      default: begin
         mul_x[0] <= result_b[31:16];
         mul_y[0] <= result_b[31:16];
         mul_x[1] <= result_b[15:0];
         mul_y[1] <= result_b[15:0];
       end
-    end
+    endcase
   end
 
   // multipliers, split over two stages
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_multiply) begin
     for (int k = 0; k < 2; k++) begin
       part_high[k] <= mul_x[k] * $signed(mul_y[k][15:8]);
       part_low[k] <= mul_x[k] * $signed({1'b0, mul_y[k][7:0]});
@@ -424,27 +481,26 @@ module fwt_engine #(
   assign sum_bi = 19'(signed'(operand_a_late[31:16])) - 19'(bw_i) + 19'sd1;
   assign sum_bq = 19'(signed'(operand_a_late[15:0])) - 19'(bw_q) + 19'sd1;
 
-  always_ff @(posedge clk) begin
-    if (mode == IFFT) begin
-      if (slot == 2'd2) begin
-        product_hold <= product;
-      end
-      if (slot == 2'd3) begin
-        bw_i <= swap_late ? real_swapped[32:15] : real_direct[32:15];
-        bw_q <= swap_late ? imag_swapped[32:15] : imag_direct[32:15];
-      end
-      if (slot == 2'd0) begin
-        result_a <= {clip16(sum_ai[18:1]), clip16(sum_aq[18:1])};
-        result_b <= {clip16(sum_bi[18:1]), clip16(sum_bq[18:1])};
-      end
-      if (slot == 2'd0 || slot == 2'd1) begin
-        power <= product[0] + product[1];
-      end
-    end
+  always_ff @(posedge clk_slot2) begin
+    product_hold <= product;
+  end
+
+  always_ff @(posedge clk_slot3) begin
+    bw_i <= swap_late ? real_swapped[32:15] : real_direct[32:15];
+    bw_q <= swap_late ? imag_swapped[32:15] : imag_direct[32:15];
+  end
+
+  always_ff @(posedge clk_slot0) begin
+    result_a <= {clip16(sum_ai[18:1]), clip16(sum_aq[18:1])};
+    result_b <= {clip16(sum_bi[18:1]), clip16(sum_bq[18:1])};
+  end
+
+  always_ff @(posedge clk_power) begin
+    power <= product[0] + product[1];
   end
 
   // write data, one cycle ahead of the write
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_write_data) begin
     if (mode == IFFT && slot == 2'd1) begin
       ram_write_data <= write_power ? power : result_a;
     end else if (mode == IFFT && slot == 2'd2) begin

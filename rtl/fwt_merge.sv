@@ -3,6 +3,7 @@ module fwt_merge (
   input  logic            clk,
   input  logic            clk_mem,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            clear,
 
   input  logic            mg_start,
@@ -18,6 +19,19 @@ module fwt_merge (
   input  logic [9:0]      search_address,
   output logic [31:0]     mg_data
 );
+
+  // GATES OPEN IN RESET
+  // Every clock gate of this unit is open while the core reset is asserted
+  // and at the first edge after it, so that a register without reset sees
+  // a clock edge during reset, as the ungated registers do.
+  logic gates_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gates_open <= 1'b1;
+    else
+      gates_open <= 1'b0;
+  end
 
   logic [9:0]  guard_taps;
 
@@ -41,7 +55,16 @@ module fwt_merge (
   assign guard_taps = 10'd96 << guard;
 
   // ADDER TREE
-  always_ff @(posedge clk) begin
+  // the read-out powers and their half sums load on their valid bits
+  logic clk_power;
+  logic clk_half;
+
+  fwt_clock_gate u_gate_power (
+    .clk (clk), .enable (power_valid || gates_open), .test_enable (scan_en), .gated_clk (clk_power));
+  fwt_clock_gate u_gate_half (
+    .clk (clk), .enable (power_valid_q || gates_open), .test_enable (scan_en), .gated_clk (clk_half));
+
+  always_ff @(posedge clk_power) begin
     power_q <= power;
   end
 
@@ -68,7 +91,7 @@ module fwt_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_half) begin
     half_sum <= half_next;
   end
 

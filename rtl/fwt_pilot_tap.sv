@@ -2,6 +2,7 @@
 module fwt_pilot_tap (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         run,
   input  logic         arm,
 
@@ -50,6 +51,19 @@ module fwt_pilot_tap (
     17'd8192, 17'd4836, 17'd2555, 17'd1297, 17'd651, 17'd326,
     17'd163,  17'd81,   17'd41,   17'd20,   17'd10,  17'd5
   };
+
+  // GATES OPEN IN RESET
+  // Every clock gate of this unit is open while the core reset is asserted
+  // and at the first edge after it, so that a register without reset sees
+  // a clock edge during reset, as the ungated registers do.
+  logic gates_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gates_open <= 1'b1;
+    else
+      gates_open <= 1'b0;
+  end
 
   // PILOT DETECT
   // k mod 12 from the base-4 digits of k / 4, whose sum keeps the residue mod 3
@@ -138,9 +152,21 @@ module fwt_pilot_tap (
   assign queue_push = start_push && queue_count != 3'd4;
   assign queue_tail = queue_head + queue_count[1:0];
 
-  always_ff @(posedge clk) begin
-    if (queue_push)
-      queue[queue_tail] <= start_value;
+  // each entry loads only when a start is pushed into it
+  for (genvar q = 0; q < 4; q++) begin : g_queue
+    logic clk_entry;
+
+    fwt_clock_gate u_gate_entry (
+      .clk (clk), .enable ((queue_push && queue_tail == 2'(q)) || gates_open), .test_enable (scan_en),
+      .gated_clk (clk_entry));
+
+    logic [10:0] entry;
+
+    always_ff @(posedge clk_entry) begin
+      entry <= start_value;
+    end
+
+    assign queue[q] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -179,18 +205,29 @@ module fwt_pilot_tap (
   logic [2:0]   feed_branch;
 
   // the branches are fed from the low end as the register shifts
-  always_ff @(posedge clk) begin
-    if (is_pilot) begin
-      capture_data    <= bus_data;
-      capture_carrier <= pilot_carrier;
-      capture_address <= pilot_word_address;
-      capture_start   <= start_now;
-      capture_slot    <= pilot_phase;
-      capture_last    <= is_last;
-      capture_sign    <= pilot_sign;
-    end else if (feed_active) begin
+  logic clk_capture_data;
+  logic clk_capture_tag;
+
+  fwt_clock_gate u_gate_capture_data (
+    .clk (clk), .enable (is_pilot || feed_active || gates_open), .test_enable (scan_en),
+    .gated_clk (clk_capture_data));
+  fwt_clock_gate u_gate_capture_tag (
+    .clk (clk), .enable (is_pilot || gates_open), .test_enable (scan_en), .gated_clk (clk_capture_tag));
+
+  always_ff @(posedge clk_capture_data) begin
+    if (is_pilot)
+      capture_data <= bus_data;
+    else
       capture_data <= capture_data >> 24;
-    end
+  end
+
+  always_ff @(posedge clk_capture_tag) begin
+    capture_carrier <= pilot_carrier;
+    capture_address <= pilot_word_address;
+    capture_start   <= start_now;
+    capture_slot    <= pilot_phase;
+    capture_last    <= is_last;
+    capture_sign    <= pilot_sign;
   end
 
   // ANGLE AND ADDRESS
@@ -203,14 +240,17 @@ module fwt_pilot_tap (
 
   assign offset = CENTRE - capture_carrier;
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      angle   <= offset * capture_start;
-      address <= capture_address;
-      slot    <= capture_slot;
-      last    <= capture_last;
-      sign    <= capture_sign;
-    end
+  logic clk_angle;
+
+  fwt_clock_gate u_gate_angle (
+    .clk (clk), .enable (capture_valid || gates_open), .test_enable (scan_en), .gated_clk (clk_angle));
+
+  always_ff @(posedge clk_angle) begin
+    angle   <= offset * capture_start;
+    address <= capture_address;
+    slot    <= capture_slot;
+    last    <= capture_last;
+    sign    <= capture_sign;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -255,6 +295,7 @@ module fwt_pilot_tap (
 
   // CORDIC
   // One iteration a stage, with the write tag travelling beside the vector.
+  // Each stage loads when the stage before it holds a valid vector.
   logic signed [15:0] stage_x [STAGES+1];
   logic signed [15:0] stage_y [STAGES+1];
   logic signed [16:0] stage_z [STAGES+1];
@@ -264,8 +305,13 @@ module fwt_pilot_tap (
   logic [1:0]         stage_slot [STAGES+1];
   logic               stage_last [STAGES+1];
 
+  logic [STAGES:0] clk_stage;
+
+  fwt_clock_gate u_gate_stage_0 (
+    .clk (clk), .enable (feed_active || gates_open), .test_enable (scan_en), .gated_clk (clk_stage[0]));
+
   // a counts 2^-11 of a turn and z counts 2^-16, so z starts at 32 a
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[0]) begin
     stage_x[0]       <= 16'(turned_x) <<< 2;
     stage_y[0]       <= 16'(turned_y) <<< 2;
     stage_z[0]       <= {3'd0, angle[8:0], 5'd0};
@@ -283,21 +329,41 @@ module fwt_pilot_tap (
   end
 
   for (genvar i = 0; i < STAGES; i++) begin : g_stage
-    always_ff @(posedge clk) begin
+    fwt_clock_gate u_gate_stage (
+      .clk (clk), .enable (stage_valid[i] || gates_open), .test_enable (scan_en), .gated_clk (clk_stage[i+1]));
+
+    // each stage's registers sit on their own gated clock
+    logic signed [15:0] x;
+    logic signed [15:0] y;
+    logic signed [16:0] z;
+    logic [2:0]         branch;
+    logic [9:0]         word_address;
+    logic [1:0]         word_slot;
+    logic               word_last;
+
+    always_ff @(posedge clk_stage[i+1]) begin
       if (!stage_z[i][16]) begin
-        stage_x[i+1] <= stage_x[i] - (stage_y[i] >>> i);
-        stage_y[i+1] <= stage_y[i] + (stage_x[i] >>> i);
-        stage_z[i+1] <= stage_z[i] - ARCTANGENT[i];
+        x <= stage_x[i] - (stage_y[i] >>> i);
+        y <= stage_y[i] + (stage_x[i] >>> i);
+        z <= stage_z[i] - ARCTANGENT[i];
       end else begin
-        stage_x[i+1] <= stage_x[i] + (stage_y[i] >>> i);
-        stage_y[i+1] <= stage_y[i] - (stage_x[i] >>> i);
-        stage_z[i+1] <= stage_z[i] + ARCTANGENT[i];
+        x <= stage_x[i] + (stage_y[i] >>> i);
+        y <= stage_y[i] - (stage_x[i] >>> i);
+        z <= stage_z[i] + ARCTANGENT[i];
       end
-      stage_branch[i+1]  <= stage_branch[i];
-      stage_address[i+1] <= stage_address[i];
-      stage_slot[i+1]    <= stage_slot[i];
-      stage_last[i+1]    <= stage_last[i];
+      branch       <= stage_branch[i];
+      word_address <= stage_address[i];
+      word_slot    <= stage_slot[i];
+      word_last    <= stage_last[i];
     end
+
+    assign stage_x[i+1]       = x;
+    assign stage_y[i+1]       = y;
+    assign stage_z[i+1]       = z;
+    assign stage_branch[i+1]  = branch;
+    assign stage_address[i+1] = word_address;
+    assign stage_slot[i+1]    = word_slot;
+    assign stage_last[i+1]    = word_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
@@ -320,8 +386,12 @@ module fwt_pilot_tap (
   endfunction
 
   logic output_last;
+  logic clk_output;
 
-  always_ff @(posedge clk) begin
+  fwt_clock_gate u_gate_output (
+    .clk (clk), .enable (stage_valid[STAGES] || gates_open), .test_enable (scan_en), .gated_clk (clk_output));
+
+  always_ff @(posedge clk_output) begin
     pilot_branch  <= stage_branch[STAGES];
     pilot_address <= stage_address[STAGES];
     pilot_slot    <= stage_slot[STAGES];

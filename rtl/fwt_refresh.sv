@@ -106,6 +106,7 @@ module fwt_refresh #(
   fwt_tracker u_tracker (
     .clk            (clk_group[3]),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .run            (run),
     .arm            (arm),
     .guard          (guard),
@@ -131,6 +132,7 @@ module fwt_refresh #(
   fwt_twiddle u_twiddle (
     .clk        (clk_group[2]),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (clear),
     .tw_we      (tw_we),
     .tw_addr    (tw_addr),
@@ -167,6 +169,7 @@ module fwt_refresh #(
       .clk             (engine_clk[e]),
       .clk_mem         (clk_group[e % 4]),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .clear           (clear),
       .ld_start        (load_start),
       .ld_slot_mask    (ld_slot_mask),
@@ -198,6 +201,7 @@ module fwt_refresh #(
     .clk            (ms_clk),
     .clk_mem        (clk_group[2]),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (clear),
     .mg_start       (mg_start),
     .q0             (q0),

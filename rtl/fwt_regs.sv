@@ -2,6 +2,7 @@
 module fwt_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // transfer from the register port
   input  logic        request,
@@ -57,6 +58,19 @@ module fwt_regs (
   localparam logic [5:0] INTEGRATOR = 6'h0C;
   localparam logic [5:0] WINDOWS    = 6'h0D;
 
+  // GATES OPEN IN RESET
+  // Every clock gate of this unit is open while the core reset is asserted
+  // and at the first edge after it, so that a register without reset sees
+  // a clock edge during reset, as the ungated registers do.
+  logic gates_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gates_open <= 1'b1;
+    else
+      gates_open <= 1'b0;
+  end
+
   // HANDSHAKE
   logic request_seen;
   logic access;
@@ -82,21 +96,22 @@ module fwt_regs (
   end
 
   // CONTROL REGISTERS
+  // run, arm and tw_we stay on the group clock: arm and tw_we clear
+  // themselves in the cycle after a write. The settings change only at a
+  // write, and their clock runs only then.
   logic [1:0] guard_setting;
   logic [7:0] tw_next;
+  logic       tw_take;
+  logic       clk_settings;
+  logic       clk_tw_word;
+
+  assign tw_take = write_access && request_address == TW_DATA && !run;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run           <= 1'b0;
       arm           <= 1'b0;
       guard         <= 2'd0;
-      guard_setting <= 2'd0;
-      wstart        <= 12'd0;
-      kp            <= 8'h2B;
-      ki            <= 8'h02;
-      step_limit    <= 7'd64;
-      threshold     <= 32'd0;
-      tw_next       <= 8'd0;
       tw_we         <= 1'b0;
     end else begin
       arm   <= 1'b0;
@@ -110,20 +125,9 @@ module fwt_regs (
               guard <= guard_setting;
             end
           end
-          GUARD:     guard_setting <= request_data[1:0];
-          WSTART:    wstart <= request_data[11:0];
-          GAIN: begin
-            kp <= request_data[7:0];
-            ki <= request_data[15:8];
-          end
-          LIMIT:     step_limit <= request_data[6:0];
-          THRESHOLD: threshold <= request_data;
-          TW_ADDR:   tw_next <= request_data[7:0];
           TW_DATA: begin
-            if (!run) begin
-              tw_we   <= 1'b1;
-              tw_next <= tw_next + 8'd1;
-            end
+            if (!run)
+              tw_we <= 1'b1;
           end
           default: ;
         endcase
@@ -131,11 +135,44 @@ module fwt_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_access && request_address == TW_DATA && !run) begin
-      tw_addr  <= tw_next;
-      tw_wdata <= request_data;
+  fwt_clock_gate u_gate_settings (
+    .clk (clk), .enable (write_access || gates_open), .test_enable (scan_en), .gated_clk (clk_settings));
+
+  always_ff @(posedge clk_settings or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_setting <= 2'd0;
+      wstart        <= 12'd0;
+      kp            <= 8'h2B;
+      ki            <= 8'h02;
+      step_limit    <= 7'd64;
+      threshold     <= 32'd0;
+      tw_next       <= 8'd0;
+    end else if (write_access) begin
+      case (request_address)
+        GUARD:     guard_setting <= request_data[1:0];
+        WSTART:    wstart <= request_data[11:0];
+        GAIN: begin
+          kp <= request_data[7:0];
+          ki <= request_data[15:8];
+        end
+        LIMIT:     step_limit <= request_data[6:0];
+        THRESHOLD: threshold <= request_data;
+        TW_ADDR:   tw_next <= request_data[7:0];
+        TW_DATA: begin
+          if (!run)
+            tw_next <= tw_next + 8'd1;
+        end
+        default: ;
+      endcase
     end
+  end
+
+  fwt_clock_gate u_gate_tw_word (
+    .clk (clk), .enable (tw_take || gates_open), .test_enable (scan_en), .gated_clk (clk_tw_word));
+
+  always_ff @(posedge clk_tw_word) begin
+    tw_addr  <= tw_next;
+    tw_wdata <= request_data;
   end
 
   // STATUS FLAGS
@@ -169,8 +206,13 @@ module fwt_regs (
   logic [10:0] last_start;
   logic [15:0] integrator;
   logic        last_held;
+  logic        clk_results;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the results change only at an arm or a loaded step
+  fwt_clock_gate u_gate_results (
+    .clk (clk), .enable (arm || step_loaded || gates_open), .test_enable (scan_en), .gated_clk (clk_results));
+
+  always_ff @(posedge clk_results or negedge rst_n) begin
     if (!rst_n) begin
       peak_tap   <= 10'd0;
       refreshes  <= 16'd0;

@@ -2,6 +2,7 @@
 module fwt_tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run,
   input  logic        arm,
 
@@ -25,6 +26,19 @@ module fwt_tracker (
   output logic [10:0] run_start,
   output logic [15:0] integ
 );
+
+  // GATES OPEN IN RESET
+  // Every clock gate of this unit is open while the core reset is asserted
+  // and at the first edge after it, so that a register without reset sees
+  // a clock edge during reset, as the ungated registers do.
+  logic gates_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gates_open <= 1'b1;
+    else
+      gates_open <= 1'b0;
+  end
 
   logic [10:0] guard_taps;
   logic [10:0] error_next;
@@ -65,7 +79,17 @@ module fwt_tracker (
   assign integ_sum = 17'(signed'(integ)) + 17'(signed'(error_next));
   assign integ_next = (integ_sum > 17'sd32767) ? 16'sh7fff : (integ_sum < -17'sd32768) ? 16'sh8000 : integ_sum[15:0];
 
-  always_ff @(posedge clk) begin
+  // The decision stage loads when the search is done, and the gain stage
+  // when the decision is valid.
+  logic clk_decide;
+  logic clk_gain;
+
+  fwt_clock_gate u_gate_decide (
+    .clk (clk), .enable (search_done || gates_open), .test_enable (scan_en), .gated_clk (clk_decide));
+  fwt_clock_gate u_gate_gain (
+    .clk (clk), .enable (decide_valid || gates_open), .test_enable (scan_en), .gated_clk (clk_gain));
+
+  always_ff @(posedge clk_decide) begin
     decide_hold <= (search_energy[41:10] < threshold) || !profiles_valid;
     error <= error_next;
     integ_new <= integ_next;
@@ -74,7 +98,7 @@ module fwt_tracker (
   end
 
   // GAINS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_gain) begin
     proportional <= $signed({1'b0, kp}) * error;
     integral <= $signed({1'b0, ki}) * integ_new;
     gain_hold <= decide_hold;

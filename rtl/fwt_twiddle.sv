@@ -2,6 +2,7 @@
 module fwt_twiddle (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   input  logic        tw_we,
@@ -15,6 +16,19 @@ module fwt_twiddle (
 );
 
   localparam logic [12:0] LAST_BUTTERFLY = 13'd5119;
+
+  // GATES OPEN IN RESET
+  // Every clock gate of this unit is open while the core reset is asserted
+  // and at the first edge after it, so that a register without reset sees
+  // a clock edge during reset, as the ungated registers do.
+  logic gates_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gates_open <= 1'b1;
+    else
+      gates_open <= 1'b0;
+  end
 
   logic [1:0]  slot;
   logic [12:0] butterfly;
@@ -65,8 +79,23 @@ module fwt_twiddle (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reading && slot == 2'd2) begin
+  // The port registers load for a read or a write and hold otherwise, since
+  // the macro uses them only at an access. The read data is taken at the
+  // edge after a read, and the broadcast in slot 1 after that.
+  logic read_issue;
+  logic tw_read;
+  logic tw_fresh;
+  logic clk_port;
+  logic clk_read;
+  logic clk_broadcast;
+
+  assign read_issue = reading && slot == 2'd2;
+
+  fwt_clock_gate u_gate_port (
+    .clk (clk), .enable (read_issue || tw_we || gates_open), .test_enable (scan_en), .gated_clk (clk_port));
+
+  always_ff @(posedge clk_port) begin
+    if (read_issue) begin
       ram_write <= 1'b0;
       ram_address <= index[7:0];
       swap_pending <= index[8];
@@ -75,6 +104,16 @@ module fwt_twiddle (
       ram_address <= tw_addr;
     end
     ram_write_data <= tw_wdata;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tw_read <= 1'b0;
+      tw_fresh <= 1'b0;
+    end else begin
+      tw_read <= ram_enable && !ram_write;
+      tw_fresh <= tw_read;
+    end
   end
 
   fwt_sram_256x32 u_tw (
@@ -87,17 +126,24 @@ module fwt_twiddle (
     .read_data  (ram_read_data)
   );
 
-  always_ff @(posedge clk) begin
+  fwt_clock_gate u_gate_read (
+    .clk (clk), .enable (tw_read || gates_open), .test_enable (scan_en), .gated_clk (clk_read));
+
+  always_ff @(posedge clk_read) begin
     tw_q <= ram_read_data;
   end
 
   // BROADCAST
-  always_ff @(posedge clk) begin
-    if (slot == 2'd1) begin
-      tw_cos <= tw_q[31:16];
-      tw_sin <= tw_q[15:0];
-      tw_swap <= swap_pending;
-    end
+  // tw_q changes only at the edge after a read, at slot 0, so a slot-1 load
+  // without fresh data would reload the word it holds
+  fwt_clock_gate u_gate_broadcast (
+    .clk (clk), .enable ((slot == 2'd1 && tw_fresh) || gates_open), .test_enable (scan_en),
+    .gated_clk (clk_broadcast));
+
+  always_ff @(posedge clk_broadcast) begin
+    tw_cos <= tw_q[31:16];
+    tw_sin <= tw_q[15:0];
+    tw_swap <= swap_pending;
   end
 
 endmodule

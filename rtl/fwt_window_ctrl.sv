@@ -2,6 +2,7 @@
 module fwt_window_ctrl (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // register file
   input  logic                run,
@@ -13,6 +14,7 @@ module fwt_window_ctrl (
 
   // samples and the pack position, to the buffers
   input  logic                smp_valid,
+  output logic                sample_valid,
   output logic                ring_accept,
   output logic [1:0]          ring_slot,
   output logic [9:0]          ring_word,
@@ -44,6 +46,19 @@ module fwt_window_ctrl (
   localparam logic [11:0] RING_LENGTH = 12'd2562;
   localparam logic [10:0] LAST_SELECT = 11'd2047;
 
+  // GATES OPEN IN RESET
+  // Every clock gate of this unit is open while the core reset is asserted
+  // and at the first edge after it, so that a register without reset sees
+  // a clock edge during reset, as the ungated registers do.
+  logic gates_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gates_open <= 1'b1;
+    else
+      gates_open <= 1'b0;
+  end
+
   // SYMBOL LENGTH
   logic [11:0] symbol_length;
 
@@ -73,6 +88,7 @@ module fwt_window_ctrl (
   logic       word_complete;
 
   assign accept        = valid_input && run_local && !arm_local;
+  assign sample_valid  = valid_input;
   assign word_complete = accept && pack_slot == 2'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -117,7 +133,14 @@ module fwt_window_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the step and its stage load on their valid bits
+  logic clk_step;
+
+  fwt_clock_gate u_gate_step (
+    .clk (clk), .enable (step_valid || step_stage_valid || gates_open), .test_enable (scan_en),
+    .gated_clk (clk_step));
+
+  always_ff @(posedge clk_step) begin
     step_stage <= step;
     step_final <= step_stage;
   end
@@ -190,8 +213,8 @@ module fwt_window_ctrl (
   end
 
   // START POSITION
-  // These stages run every cycle, and the read takes their result four cycles
-  // after a begin. p / 3 is p * 2731 >> 13 for every p below 8192, built as
+  // These stages run from the begin to the read, which takes their result
+  // four cycles after a begin, and hold otherwise. p / 3 is p * 2731 >> 13 for every p below 8192, built as
   // (85 p << 5) + 11 p over three stages.
   logic [11:0]        ring_base;
   logic signed [13:0] start_sum;
@@ -221,7 +244,13 @@ module fwt_window_ctrl (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_position;
+
+  fwt_clock_gate u_gate_position (
+    .clk (clk), .enable (begin_window || (|prepare[3:0]) || gates_open), .test_enable (scan_en),
+    .gated_clk (clk_position));
+
+  always_ff @(posedge clk_position) begin
     start_sum <= 14'(ring_base) + 14'(pending);
 
     if (start_sum < 0)
@@ -356,18 +385,35 @@ module fwt_window_ctrl (
       first_delay <= 3'd0;
       win_valid   <= 1'b0;
       win_first   <= 1'b0;
-      win_data    <= 160'd0;
     end else begin
       valid_delay <= {valid_delay[1:0], select_active};
       first_delay <= {first_delay[1:0], select_active && select_count == 11'd0};
       win_valid   <= valid_delay[2];
       win_first   <= first_delay[2];
-      win_data    <= data_stage;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data stage loads on its own valid or on the buffers' valid, and so
+  // does win_data, so that both load zero once after a window's last sample.
+  logic clk_data_stage;
+  logic clk_win_data;
+
+  fwt_clock_gate u_gate_data_stage (
+    .clk (clk), .enable (valid_delay[1] || valid_delay[2] || gates_open), .test_enable (scan_en),
+    .gated_clk (clk_data_stage));
+  fwt_clock_gate u_gate_win_data (
+    .clk (clk), .enable (valid_delay[2] || win_valid || gates_open), .test_enable (scan_en),
+    .gated_clk (clk_win_data));
+
+  always_ff @(posedge clk_data_stage) begin
     data_stage <= window_sample;
+  end
+
+  always_ff @(posedge clk_win_data or negedge rst_n) begin
+    if (!rst_n)
+      win_data <= 160'd0;
+    else
+      win_data <= data_stage;
   end
 
   // CHECKS

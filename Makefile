@@ -101,6 +101,22 @@ four-state:
 random-start:
 	tests/random_start.sh
 
+# CLOCK GATE CENSUS
+# Each gate's passed edges on the workload run, with the flops on its clock
+# in the synthesized netlist.
+CENSUS := $(BUILD)/census
+
+.PHONY: census power-breakdown
+census: $(NETLIST)
+	tests/census.sh $(CENSUS)
+	python3 scripts/census.py --log $(CENSUS)/workload.log --netlist $(NETLIST) --tsv $(CENSUS)/census.tsv
+
+# POWER BY UNIT AND KIND
+# From sign-off's per-instance power of the workload run.
+power-breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/power/instances.tsv --netlist $(FINAL)/fwt.v \
+	    --report $(SIGNOFF_OUT)/report.json --tsv $(SIGNOFF_OUT)/power/breakdown.tsv
+
 # LATER STAGES
 include flow/backend.mk
 include flow/views.mk

@@ -56,6 +56,7 @@ run_step engines4 "" env BUILD_DIR="$out/engines4" tests/run_bench.sh engines4
 run_step bound-checks "" env BUILD_DIR="$out/bound_checks" tests/run_bench.sh
 run_step four-state "" make four-state
 run_step held-words "" make check-held-words
+run_step census "" make census
 
 # FLOW
 # The full-size flow through detailed routing. The route check fails on a
@@ -81,6 +82,7 @@ run_step scan-shift scan_shift_simulation make scan-shift
 # which read neither; their results are reported at the end.
 echo "== workload and ir (started in the background)"
 ( log_step workload signoff run signoff/fwt.toml -j 8 --only power --out build/fwt/signoff
+  log_step power-breakdown make power-breakdown
   log_step ir make ir ) &
 background_pid=$!
 run_step tm2 tm2_spacing make check-tm2
@@ -101,11 +103,15 @@ run_step fill-selftest "" make fill-self-test
 run_step scan-shift-selftest "" make scan-shift-self-test
 run_step equiv-selftest "" make equiv-selftest
 run_step views-selftest "" make views-self-test
+run_step census-selftest "" tests/census_selftest.sh
+run_step power-breakdown-selftest "" tests/power_breakdown_selftest.sh
 
 # WORKLOAD POWER AND IR
 wait "$background_pid"
 echo "== workload"
 report_step workload ""
+echo "== power-breakdown"
+report_step power-breakdown ""
 echo "== ir"
 report_step ir ir_drop
 

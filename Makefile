@@ -105,11 +105,13 @@ random-start:
 # Each gate's passed edges on the workload run, with the flops on its clock
 # in the synthesized netlist.
 CENSUS := $(BUILD)/census
+EXISTING_GATES := u_refresh\.(g_engine\[\d\]\.u_gate|u_ms_gate)
 
 .PHONY: census power-breakdown
 census: $(NETLIST)
 	tests/census.sh $(CENSUS)
-	python3 scripts/census.py --log $(CENSUS)/workload.log --netlist $(NETLIST) --tsv $(CENSUS)/census.tsv
+	python3 scripts/census.py --log $(CENSUS)/workload.log --netlist $(NETLIST) --tsv $(CENSUS)/census.tsv \
+	    --existing '$(EXISTING_GATES)'
 
 # POWER BY UNIT AND KIND
 # From sign-off's per-instance power of the workload run.

@@ -50,10 +50,15 @@ def read_log(path):
 def read_netlist(path):
     """Instances as (cell, name, {pin: net})."""
     text = open(path).read()
-    pattern = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    pattern = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
+    instances = []
     for m in pattern.finditer(text):
         pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", m.group(3)))
-        yield m.group(1), m.group(2).lstrip("\\"), {k: v.strip() for k, v in pins.items()}
+        instances.append((m.group(1), m.group(2).lstrip("\\"), {k: v.strip() for k, v in pins.items()}))
+    cells = len(re.findall(r"^\s*sg13g2_\w+\s", text, re.M))
+    if cells != len(instances):
+        fail(f"read {len(instances)} of the netlist's {cells} cell instances")
+    return instances
 
 
 def group_name(flop):
@@ -73,6 +78,7 @@ def main():
     parser.add_argument("--flop-uw", type=float, default=None, help="clock power of a flop clocked every cycle")
     parser.add_argument("--leaf-uw", type=float, default=None, help="leaf tree power per flop clocked every cycle")
     parser.add_argument("--gate-uw", type=float, default=None, help="power of a gate clocked every cycle")
+    parser.add_argument("--existing", help="regular expression of gates that the design had before, left out of the saving")
     parser.add_argument("--tsv")
     args = parser.parse_args()
 
@@ -108,6 +114,7 @@ def main():
     rows = []
     total_flops = sum(len(v) for v in flops_on.values())
     saved = 0.0
+    saved_before = 0.0
     gated_flops = 0
     for net, gate in sorted(gate_out.items(), key=lambda item: item[1]):
         own, parent = rate(gate)
@@ -115,8 +122,12 @@ def main():
         if flops == 0 and not any(gate_in[g] == net for g in gate_in):
             fail(f"gate {gate} drives no flop and no gate")
         edges = flops * (parent - own)
-        rows.append(("gate", unit_of(gate), gate, flops, own, parent, edges))
-        saved += edges
+        existing = bool(args.existing and re.fullmatch(args.existing, gate))
+        rows.append(("existing gate" if existing else "gate", unit_of(gate), gate, flops, own, parent, edges))
+        if existing:
+            saved_before += edges
+        else:
+            saved += edges
         gated_flops += flops
 
     # register groups on ungated clocks
@@ -129,9 +140,14 @@ def main():
                 rows.append(("ungated", unit_of(group), group, bits, 1.0, 1.0, 0.0))
 
     new_gates = [r for r in rows if r[0] == "gate"]
-    print(f"census: core_clk edges {core}; flops {total_flops}; gates {len(new_gates)}; "
-          f"flops below a gate {gated_flops}")
-    print(f"census: flop clock edges removed per cycle {saved:.1f} of {total_flops} ({100 * saved / total_flops:.1f}%)")
+    print(f"census: core_clk edges {core}; flops {total_flops}; gates {len(new_gates)} new, "
+          f"{len(rows) - len(new_gates) - sum(r[0] == 'ungated' for r in rows)} existing; flops below a gate {gated_flops}")
+    if saved_before:
+        remaining = total_flops - saved_before
+        print(f"census: flop clock edges per cycle {remaining:.1f} with the existing gates alone")
+        print(f"census: new gates remove {saved:.1f} of them per cycle ({100 * saved / remaining:.1f}%)")
+    else:
+        print(f"census: flop clock edges removed per cycle {saved:.1f} of {total_flops} ({100 * saved / total_flops:.1f}%)")
     if args.flop_uw is not None and args.leaf_uw is not None and args.gate_uw is not None:
         gate_cost = sum(r[5] for r in new_gates) * args.gate_uw
         mw = saved * (args.flop_uw + args.leaf_uw) / 1000.0

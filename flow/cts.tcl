@@ -224,12 +224,17 @@ foreach round {1 2} {
         set chosen_offset ""
         foreach net_name $chain {
             feed_sram $far_name $net_name
+            # a level that other SRAMs have filled to Liberty's fanout of 8 is passed over
+            if {[llength [[$block findNet $net_name] getITerms]] > 9} continue
             estimate_parasitics -placement
             set offset [expr {$mean - [slow_arrival [get_pins $name/A_CLK]]}]
             if {$chosen eq "" || abs($offset - $sram_offset) < abs($chosen_offset - $sram_offset)} {
                 set chosen $net_name
                 set chosen_offset $offset
             }
+        }
+        if {$chosen eq ""} {
+            error "no tree level with room for the clock of $name"
         }
         feed_sram $far_name $chosen
         lappend sram_table [format "%-56s %-28s %6.3f" $name $chosen $chosen_offset]

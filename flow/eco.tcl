@@ -16,7 +16,8 @@ set block [ord::get_db_block]
 # leaf buffers are made weaker one size at a time, with the extracted
 # wires kept, until every register lies within 0.27 ns of the latest.
 # A smaller buffer fits the larger one's place, so only the two nets of
-# each changed buffer are routed again.
+# each changed buffer are routed again. Registers on port paths must also
+# lie within 0.15 ns of the mean, so their floor is 0.12 ns below it.
 proc late_arrival {pin} {
     with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
     if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
@@ -49,8 +50,40 @@ set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 s
 set arrivals [register_arrivals]
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set floor [expr {$latest - 0.27}]
-puts [format "eco: core_clk registers %.3f to %.3f ns at slow, floor %.3f" \
-    [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $floor]
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set port_floor [expr {$mean - 0.12}]
+puts [format "eco: core_clk registers %.3f to %.3f ns at slow, mean %.3f, floor %.3f, port floor %.3f" \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $mean $floor $port_floor]
+
+# port registers, as the clock report marks them
+set quiet_ports {core_clk reg_clk core_rst_n scan_mode scan_en scan_clk*}
+set data_inputs {}
+foreach port [all_inputs] {
+    set quiet 0
+    foreach pattern $quiet_ports {
+        if {[string match $pattern [get_full_name $port]]} { set quiet 1 }
+    }
+    if {!$quiet} { lappend data_inputs $port }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+    if {![get_property $pin is_port]} {
+        dict set port_registers [get_full_name [get_property $pin instance]] 1
+    }
+}
+
+proc pin_floor {pin} {
+    set inst [get_full_name [get_property $pin instance]]
+    if {[dict exists $::port_registers $inst]} {
+        return [expr {max($::floor, $::port_floor)}]
+    }
+    return $::floor
+}
+
+# lowest margin over the pins' floors, negative while a pin is early
+proc floor_margin {pins} {
+    tcl::mathfunc::min {*}[lmap pin $pins {expr {[late_arrival $pin] - [pin_floor $pin]}}]
+}
 
 # LOCKUP LATCHES
 # The tree builder can give a lockup latch a leaf of its own, and a lone
@@ -133,7 +166,7 @@ foreach inst $latches {
 
 set leaves {}
 dict for {name arrival} $arrivals {
-    if {$arrival >= $floor} continue
+    if {$arrival >= [pin_floor [get_pins $name]]} continue
     set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
     dict set leaves [$net getName] $net
 }
@@ -156,8 +189,7 @@ dict for {leaf net} $leaves {
     set before [[$driver getMaster] getName]
     set pins [dict get $leaf_pins $leaf]
     while {[dict exists $smaller [[$driver getMaster] getName]]} {
-        set early [tcl::mathfunc::min {*}[lmap pin $pins {late_arrival $pin}]]
-        if {$early >= $floor} break
+        if {[floor_margin $pins] >= 0} break
         set size [[$driver getMaster] getName]
         $driver swapMaster [[ord::get_db] findMaster [dict get $smaller $size]]
         if {[tcl::mathfunc::max {*}[lmap pin $pins {slow_slew $pin}]] > $max_slew} {
@@ -173,6 +205,65 @@ dict for {leaf net} $leaves {
 }
 close $table
 puts "eco: [expr {[llength $touched] / 2}] leaf buffers made weaker"
+
+# EARLY BRANCHES
+# A leaf that is still early on its smallest buffer, or at the slew
+# target, takes its delay from the buffer above it, where that buffer
+# feeds no register beyond the latest arrival once weakened.
+proc registers_below {net} {
+    set pins {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_*df* $master] || [string match sg13g2_dl* $master]} {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            } else {
+                # a gate, mux or SRAM below: the branch is left alone
+                return {}
+            }
+        }
+    }
+    return $pins
+}
+
+set branches {}
+dict for {leaf net} $leaves {
+    if {[floor_margin [dict get $leaf_pins $leaf]] >= 0} continue
+    set leaf_driver [driver_of $net]
+    set branch [driver_of [[$leaf_driver findITerm A] getNet]]
+    if {$branch eq "" || ![string match sg13g2_buf_* [[$branch getMaster] getName]]
+            || [string match clock_stage* [$branch getName]] || [string match sram_clock* [$branch getName]]} continue
+    dict set branches [$branch getName] $branch
+}
+set weakened 0
+dict for {name branch} $branches {
+    set pins [registers_below [[$branch findITerm X] getNet]]
+    if {![llength $pins]} continue
+    set before [[$branch getMaster] getName]
+    while {[dict exists $smaller [[$branch getMaster] getName]] && [floor_margin $pins] < 0} {
+        set size [[$branch getMaster] getName]
+        $branch swapMaster [[ord::get_db] findMaster [dict get $smaller $size]]
+        if {[tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]] > $latest
+                || [tcl::mathfunc::max {*}[lmap pin $pins {slow_slew $pin}]] > $max_slew} {
+            $branch swapMaster [[ord::get_db] findMaster $size]
+            break
+        }
+    }
+    if {[[$branch getMaster] getName] ne $before} {
+        incr weakened
+        lappend touched [[$branch findITerm X] getNet] [[$branch findITerm A] getNet]
+        puts [format "eco: branch %s %s to %s, earliest margin %.3f" $name $before \
+            [[$branch getMaster] getName] [floor_margin $pins]]
+    }
+}
+puts "eco: $weakened branch buffers made weaker"
 
 # ROUTES
 # The changed buffers' pins moved, so their nets are routed again.

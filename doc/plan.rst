@@ -472,6 +472,88 @@ register sees a clock edge during reset. That clears a register whose
 reset was already low at power-up, as in gate-level simulation from a
 random start.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Since version 1.2 every register group that holds most of the time has
+a ``fwt_clock_gate`` of its own, whose enable is the group's load
+condition: the written enable where the group has one, otherwise the
+valid bit that travels with its data. A gate serves at least 8 flops
+and sits below its group's clock mux, and inside an engine or the merge
+it sits below that unit's gate. Test enable is ``scan_en``, so every
+flop shifts, and in ``capture`` the gates follow their functional
+enables. Each unit has a ``gates_open`` flop, set by the core reset and
+cleared at the first edge after it, that opens all of its gates, so a
+register without reset still sees clock edges during reset. A group
+gated by a valid bit holds its last value where version 1.1 loaded
+data that nothing used.
+
+The windowed-sample path loads on its own valid or on the valid of the
+stage before it (``window_sample``, the data stage and ``win_data``), so
+each stage loads zero once after a window and ``win_data`` is zero
+whenever ``win_valid`` is low.
+
+These stay on their group clock: ``run``, ``arm``, ``tw_we`` and the
+status flags (``arm`` and ``tw_we`` clear themselves, the flags are set
+by the hardware), the bus stages (``fft_out`` is ``fft_in`` two cycles
+later in every cycle), the register port's held words and
+``read_data``, the synchronizers, the sequencer and loop state, the
+port sample ``sample_input`` (its valid arrives 4.0 ns into the cycle)
+and the SRAM clocks.
+
+The table lists each gate, its flops in the synthesized netlist and its
+load rate, the share of ``core_clk`` edges it passes on the workload run
+(census of run 18). Rates below an engine gate include that gate's
+0.721, and below the merge gate its 0.101.
+
+============= ======================== ===== =========================================== ===== ======
+unit          gate                     count enable                                      flops rate
+============= ======================== ===== =========================================== ===== ======
+branch buffer ``u_gate_aligned``           8 ``sample_valid`` (``smp_valid`` registered)    20 0.0824
+branch buffer ``u_gate_pack_low``          8 ``ring_accept`` and ``ring_slot`` 0            20 0.0269
+branch buffer ``u_gate_pack_high``         8 ``ring_accept`` and ``ring_slot`` 1            20 0.0269
+branch buffer ``u_gate_ring``              8 ``ring_accept`` and ``ring_slot`` 2            70 0.0269
+branch buffer ``u_gate_pilot``             8 pilot write for this branch                    28 0.0047
+branch buffer ``u_gate_read``              8 a load or window read at the last edge         64 0.0289
+branch buffer ``u_gate_stash``            16 ``load_returned`` into this entry              64 0.0024
+branch buffer ``u_gate_send``              8 ``sending``                                    16 0.0186
+branch buffer ``u_gate_window_word``       8 ``window_capture``                             60 0.0242
+branch buffer ``u_gate_window_sample``     8 ``window_select`` or its own valid             20 0.0725
+pilot tap     ``u_gate_entry``             4 start pushed into this queue entry             11 0.0001
+pilot tap     ``u_gate_capture_data``      1 ``is_pilot`` or ``feed_active``               192 0.0418
+pilot tap     ``u_gate_capture_tag``       1 ``is_pilot``                                   36 0.0047
+pilot tap     ``u_gate_angle``             1 ``capture_valid``                              25 0.0047
+pilot tap     ``u_gate_stage_0``           1 ``feed_active``                                65 0.0372
+pilot tap     ``u_gate_stage``            12 ``stage_valid`` of the stage before         36-65 0.0372
+pilot tap     ``u_gate_output``            1 ``stage_valid`` of the last stage              32 0.0372
+engine        ``u_gate_slot0``             8 IFFT and slot 0                                64 0.1671
+engine        ``u_gate_slot2``             8 IFFT and slot 2                               162 0.1672
+engine        ``u_gate_slot3``             8 IFFT and slot 3                                52 0.1672
+engine        ``u_gate_power``             8 IFFT and slot 0 or 1                           32 0.3342
+engine        ``u_gate_multiply``          8 IFFT                                          226 0.6684
+engine        ``u_gate_write_data``        8 load, or IFFT and slot 1 or 2                  32 0.3530
+engine        ``u_gate_ir``                8 an SRAM read at the last edge                  32 0.3526
+merge         ``u_gate_power``             1 ``power_valid``                               256 0.0335
+merge         ``u_gate_half``              1 ``power_valid_q``                              68 0.0335
+twiddle       ``u_gate_port``              1 a read issue or ``tw_we``                      42 0.1677
+twiddle       ``u_gate_read``              1 an SRAM read at the last edge                  32 0.1670
+twiddle       ``u_gate_broadcast``         1 slot 1 after fresh read data                   33 0.1670
+tracker       ``u_gate_decide``            1 ``search_done``                                70 0.0001
+tracker       ``u_gate_gain``              1 ``decide_valid``                              104 0.0001
+window        ``u_gate_position``          1 ``begin_window`` or ``prepare[3:0]``          122 0.0002
+window        ``u_gate_step``              1 ``step_valid`` or ``step_stage_valid``         16 0.0001
+window        ``u_gate_data_stage``        1 ``valid_delay[1]`` or ``valid_delay[2]``      160 0.0725
+window        ``u_gate_win_data``          1 ``valid_delay[2]`` or ``win_valid``           160 0.0725
+register file ``u_gate_settings``          1 a register write                               77 0.0008
+register file ``u_gate_tw_word``           1 a TW_DATA write while stopped                  40 0.0008
+register file ``u_gate_results``           1 ``arm`` or ``step_loaded``                     94 0.0001
+============= ======================== ===== =========================================== ===== ======
+
+The 179 register gates and the nine unit gates hold 12,052 of the
+13,416 flops. Stage-0 operands of the IFFT beyond the last pilot are
+replaced by zero, and since version 1.2 they are no longer read from
+the engine's SRAM.
+
 Modes: in ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift``
 group g's clock rises at 10g ns of a 40 ns period, and in ``capture``
 all four rise together. Scan flops, the 16 chains and the lockup latches

@@ -58,6 +58,12 @@ reason = "scan flops, chains and lockup latches are added after the floorplan"
 sources.VDD = [["TopMetal2", 493.200, 2302.620], ["TopMetal2", 1644.000, 2302.620], ["TopMetal2", 2794.800, 2302.620], ["TopMetal2", 986.400, 52.620], ["TopMetal2", 2301.600, 52.620]]
 sources.VSS = [["TopMetal2", 493.200, 2327.620], ["TopMetal2", 1644.000, 2327.620], ["TopMetal2", 2794.800, 2327.620], ["TopMetal2", 986.400, 27.620], ["TopMetal2", 2301.600, 27.620]]
 
+# Release 1.2 recovers power by register clock gating, to at most 100 mW
+# on the workload at typ.
+[[goal]]
+figure = "power_mw"
+max = 100
+
 # LOCKUP LATCHES
 [[allow]]
 what = "latch"

@@ -56,6 +56,7 @@ run_step engines4 "" env BUILD_DIR="$out/engines4" tests/run_bench.sh engines4
 run_step bound-checks "" env BUILD_DIR="$out/bound_checks" tests/run_bench.sh
 run_step four-state "" make four-state
 run_step held-words "" make check-held-words
+run_step fault-patches "" bash -c 'for patch in tests/faults/*.patch; do git apply --check "$patch" || exit 1; done'
 run_step census "" make census
 
 # FLOW

@@ -224,3 +224,136 @@ Second review
      - Bench run ``workload`` and the sign-off goal on
        ``bench_refresh_cycles``.
      - 24,152 cycles against 24,576.
+
+Power recovery review
+---------------------
+
+Release 1.2 adds register clock gates for power. The change was read
+against the requirements before the RTL was written (P1 to P3), and
+the gated RTL was read once more by a reader who had only the
+specification and the change (Q rows). The last column gives each
+result in run 20, ``make signoff SIGNOFF_FLAGS=--record`` on the gated
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 24 22 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run 20
+   * - P1
+     - Gating only the registers with a written enable removes about 41%
+       of the flop clock edges and lands near 108 mW, short of the
+       100 mW target. About 4,800 flops load in every cycle although a
+       valid bit says when their data is used, and adding enables to
+       them would add about 2,300 hold multiplexers and take the
+       outline past 66%.
+     - high
+     - The valid-qualified pipelines are gated by the valid bits that
+       travel with them, with no multiplexer added.
+     - The census (run 18) and the power of the trial layout (run 19),
+       by unit and kind; the floorplan check's utilization.
+     - 55.3% of the edges removed; power and utilization in run 20.
+   * - P2
+     - With the windowed-sample path gated by the window's select, its
+       stages keep sample 2,047 and ``win_data`` stays non-zero after
+       ``win_valid`` falls.
+     - medium
+     - ``window_sample``, the data stage and ``win_data`` each load on
+       their own valid or on the valid of the stage before, which gives
+       one clearing load after each window.
+     - Bench runs ``workload`` and ``moving`` on the RTL, and the
+       workload on the final netlist in sign-off's gatesim check.
+     - both runs pass; gatesim in run 20.
+   * - P3
+     - A register-file gate on the write decode alone holds ``arm``
+       high, so the window controller re-arms in every cycle and no
+       window begins, and a lost trigger never sets STATUS.OVERRUN.
+     - medium
+     - ``run``, ``arm``, ``tw_we``, ``overrun_flag`` and ``tw_error``
+       stay on the group clock; the results' gate opens on ``arm`` or
+       ``step_loaded``, the settings' on a register write.
+     - Bench runs ``regs`` (with its lost-trigger check) and
+       ``workload``.
+     - both pass.
+   * - Q1
+     - Fault S1's patch still carried the angle register's old block as
+       context. ``git apply`` refused it, and ``patch`` applied it only
+       with fuzz 2 at an offset of 37 lines.
+     - medium
+     - The patch is made again against the gated pilot tap, and CI
+       checks that every fault patch applies without fuzz.
+     - CI step ``fault-patches``; sign-off's faults check.
+     - all twelve patches apply; faults in run 20.
+   * - Q2
+     - Groups that load rarely stay on the group clock with their hold
+       multiplexers: the tracker's results (78 flops, once a refresh),
+       the pilot detect stage (25), ``margin`` (16, about one cycle in
+       36) and the search sums (about 146, below the merge gate). Run
+       18's record had called them small groups that change in most
+       cycles. About 0.5 mW in all.
+     - low
+     - Left as they are, since the workload is well under 100 mW
+       without them; run 18's record lists them correctly.
+     - Run 18 (census of ungated groups) and the power of run 20.
+     - power goal met.
+   * - Q3
+     - The engines' multiplier gate opens in the IFFT, which the engine
+       gate almost covers (0.668 against 0.721), so it removes only the
+       load and read-out cycles and adds a second gate level in front of
+       1,808 flops.
+     - note
+     - Kept: it saves about 96 flop edges a cycle, and the clock check
+       holds the deeper leaves to the same skew.
+     - Run 18 (census) and ``make check-clocks``.
+     - clock check passes.
+   * - Q4
+     - Some hold multiplexers stay behind the new gates, so "the hold
+       multiplexers gone" in the gating commit is not complete: the
+       engines' write data (32 a engine) and the register file's
+       settings, whose gate opens on any write.
+     - note
+     - None needed: no multiplexer was added. Run 19's record counts
+       the cells as synthesized.
+     - Synthesis report of every run.
+     - 62,047 cells at synthesis.
+   * - Q5
+     - Several enables come from registers in other units across the
+       die (``step_valid``, ``step_loaded``, the buffers' broadcast
+       controls, ``power_valid``) and end at a gate's latch, which is
+       clocked early.
+     - note
+     - None needed: each is a register or a small decode of registers.
+     - Sign-off's slack check, which holds clock-gating setup and hold
+       in every mode and corner.
+     - slack passes in every mode.
+   * - Q6
+     - The 160 ``win_data`` port registers sit below a gate while
+       ``win_valid`` and ``win_first`` do not, and gated and ungated
+       registers drifted apart after routing in run 19.
+     - note
+     - The clock ECO holds port registers to 0.12 ns below the mean.
+     - ``make check-clocks`` (port registers within 0.15 ns).
+     - 0.120 ns at slow.
+   * - Q7
+     - Skipping the stage-0 SRAM reads beyond the last pilot is an
+       access change, not a clock gate, and the plan did not describe
+       it.
+     - note
+     - The plan's clock gate section now describes it.
+     - The bench's read-hold check at every SRAM, and the workload run.
+     - all runs pass.
+   * - Q8
+     - Two gate enables rely on a reset valid bit masking a register
+       without reset (``pilot_take`` and ``write_access``), which holds
+       in a gate-level simulation from a random start only where the
+       mapped logic acts as an AND.
+     - note
+     - None needed in the RTL.
+     - Sign-off's gatesim check (three random starts and all ones on
+       the synthesized and final netlists) and ``tests/random_start.sh``.
+     - gatesim in run 20; 110 of 110 random-start runs pass.

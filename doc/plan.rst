@@ -727,7 +727,15 @@ Timing budgets
 RTL freeze
 ----------
 
-The RTL is frozen at commit 23e8e7b, the last change to ``rtl/``. The
-first full pass through routing, GDS and sign-off in every mode called
-for no RTL change. From here on an RTL change needs a reason from a
-report, a review or a failing test, and its commit names that reason.
+The RTL was frozen at commit 23e8e7b: the first full pass through
+routing, GDS and sign-off in every mode called for no change of
+function. Commit 62970e0 then made the pilot tap's valid pipeline a
+packed vector, with the same function, so that sign-off's rtl check
+pairs its registers, and versions 1.0 and 1.1 carry that RTL. It was
+opened once more for release 1.2, with the power report of the 1.1
+release run as its reason (128.2 mW on the workload, most of it in the
+clock pins of registers that hold), for the register clock gates alone.
+It is frozen again at commit 592bef0, the last change to ``rtl/``. The
+review of the change and the layout after it called for no further RTL
+change. From here on an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason.

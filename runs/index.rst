@@ -11,7 +11,10 @@ partial sign-off runs, run 12 is ``--record`` and run 13 ``--release``
 (version 1.1), and run 14 the kit's extra DRC rules alone on the 1.1
 layout. Run 15 runs the extra rules again on the fixed fill, run 16
 repeats the 1.1 release on it, and run 17 repeats run 15 with the open
-items empty. The records give cause and fix.
+items empty. Run 18 breaks the 1.1 power down and counts the
+register groups' loads for release 1.2, run 19 is the first gated
+layout with a trial sign-off of power and timing, and run 20 is
+``--record`` on the gated layout. The records give cause and fix.
 
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================
 run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util.      record
@@ -33,4 +36,7 @@ run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util
 15    extra DRC    \-        \-        \-        \-       0     \-          \-         :doc:`r15_fill_space`
 16    release      +1.075    0         +0.105    0        0     1.56 mm2    65.7%      :doc:`r15_fill_space`
 17    extra DRC    \-        \-        \-        \-       0     \-          \-         :doc:`r15_fill_space`
+18    census       \-        \-        \-        \-       \-    \-          \-         :doc:`r18_power_census`
+19    trial        +1.350    0         +0.095    0        \-    1.48 mm2    63.7%      :doc:`r19_gated_layout`
+20    sign-off     +1.301    0         +0.082    0        0     1.48 mm2    63.7%      :doc:`r20_release`
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

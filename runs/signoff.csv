@@ -1,16 +1,16 @@
 name,figure,value
 fwt,bench_offset_cycles,7
 fwt,bench_refresh_cycles,24152
-fwt,cell_area_um2,1.56375e+06
+fwt,cell_area_um2,1.47974e+06
 fwt,core_area_um2,7.58451e+06
 fwt,die_area_um2,7.75547e+06
-fwt,excepted_endpoints,424
+fwt,excepted_endpoints,416
 fwt,exceptions,11
-fwt,hold_slack_ns,0.105018
+fwt,hold_slack_ns,0.081648
 fwt,max_delays_ns,9.009
 fwt,period_ns,9.009
-fwt,power_mw,128.168
-fwt,setup_slack_ns,1.07455
-fwt,synth_cells,75522
-fwt,timed_endpoints,89872
-fwt,wire_length_um,6.0294e+06
+fwt,power_mw,87.626
+fwt,setup_slack_ns,1.30053
+fwt,synth_cells,62029
+fwt,timed_endpoints,90727
+fwt,wire_length_um,5.56533e+06

@@ -88,10 +88,10 @@ without further care.
 Because the abstract is closed, the chip's fill must stay off the
 block. The block's GDS holds its own fill and decap cells, and the
 whole die meets the kit's density rules alone (Activ 38.9%, Metal1 to
-Metal5 40 to 47%, TopMetal1 and TopMetal2 39%, from the density report
-of run 15, the extra-rules run on the release layout). The kit's extra
-rules, its maximal deck with the fill rules included, found no marker
-in the block (runs 15 and 17).
+Metal5 41 to 48%, TopMetal1 and TopMetal2 39%, from the density report
+of run 20). The kit's extra rules, its maximal deck with the fill rules
+included, found no marker in the 1.1 block (runs 15 and 17); they have
+not yet run on the 1.2 GDS.
 
 Supply
 ------
@@ -114,15 +114,15 @@ VSS  27.62    986.4, 2,301.6 (south)
 
 The specification allows 2% of the supply per rail at 1.25 times the
 power of the sustained workload and of the scan shift. The block's own
-drop, with ideal sources at the taps, is given in the table, from the
-release run, run 16. The chip grid's drop to the taps adds to it, so
-the grid must hold its own share within the rest of the 2%.
+drop, with ideal sources at the taps, is given in the table, from run
+20. The chip grid's drop to the taps adds to it, so the grid must hold
+its own share within the rest of the 2%.
 
 ===== ============== ============= =============== ==================
 mode  power (1.25x)  VDD drop      VSS drop        left for the grid
 ===== ============== ============= =============== ==================
-func  161.3 mW       0.998%        0.800%          1.00%
-shift 71.9 mW        0.318%        0.305%          1.68%
+func  110.2 mW       0.935%        0.724%          1.06%
+shift 71.5 mW        0.345%        0.307%          1.65%
 ===== ============== ============= =============== ==================
 
 Clocks
@@ -140,12 +140,12 @@ gives them.
 ========= ====== ======= ======= ======= ============ ========================
 clock     corner minimum mean    maximum port regs    SRAMs ahead of the mean
 ========= ====== ======= ======= ======= ============ ========================
-core_clk  slow   2.073   2.212   2.346   within 0.139  0.704-0.940
-core_clk  typ    1.360   1.432   1.504   within 0.071  0.393-0.570
-core_clk  fast   0.833   0.862   0.891   within 0.030  0.180-0.329
-reg_clk   slow   2.587   2.594   2.598   within 0.008  \-
-reg_clk   typ    1.637   1.641   1.644   within 0.004  \-
-reg_clk   fast   0.993   0.994   0.995   within 0.001  \-
+core_clk  slow   2.386   2.532   2.645   within 0.120  0.636-1.041
+core_clk  typ    1.554   1.640   1.699   within 0.075  0.412-0.667
+core_clk  fast   0.929   0.982   1.010   within 0.040  0.239-0.386
+reg_clk   slow   3.011   3.012   3.013   within 0.001  \-
+reg_clk   typ    1.900   1.901   1.902   within 0.001  \-
+reg_clk   fast   1.161   1.162   1.163   within 0.001  \-
 ========= ====== ======= ======= ======= ============ ========================
 
 All figures are in ns. The chip should balance ``core_clk`` at the
@@ -163,17 +163,17 @@ Liberty models ``views/fwt_slow.lib``, ``fwt_typ.lib`` and
 block's clock pins: setup and hold for 424 inputs and clock-to-output
 for 419 outputs. ``make views-check`` times each model in a wrapper with
 the budgets and compares every port with flat timing of the routed
-netlist at the same corner. Worst port slacks agree within 20 ps. The
-largest difference is 63 ps at slow, on ``scan_in[8]``, whose long wire
+netlist at the same corner. Worst port slacks agree within 10 ps. The
+largest difference is 60 ps at slow, on ``scan_in[7]``, whose long wire
 the model lumps into its pin capacitance.
 
 ========= ================= =================
 corner    worst setup (ns)  worst hold (ns)
           flat / model      flat / model
 ========= ================= =================
-slow      1.982 / 1.986     0.333 / 0.337
-typ       2.823 / 2.825     0.192 / 0.194
-fast      3.326 / 3.306     0.105 / 0.105
+slow      2.167 / 2.173     0.240 / 0.248
+typ       2.926 / 2.927     0.130 / 0.132
+fast      3.386 / 3.381     0.070 / 0.065
 ========= ================= =================
 
 The ``core_rst_n`` arcs are written from flat timing, as the reset's
@@ -230,16 +230,16 @@ holds the bit for half a period. No chain crosses the other way.
 ======== ====== ======================= ==================
 chains   flops  groups                  lockup latch
 ======== ====== ======================= ==================
-0-3      836    0                       \-
-4        836    0 (151), then 1 (685)   after flop 150
-5-7      836    1                       \-
-8        835    1 (438), then 2 (397)   after flop 437
-9-11     835    2                       \-
-12       835    2 (278), then 3 (557)   after flop 277
-13-15    835    3                       \-
+0-3      839    0                       \-
+4        839    0 (150), then 1 (689)   after flop 149
+5-7      839    1                       \-
+8        838    1 (436), then 2 (402)   after flop 435
+9-11     838    2                       \-
+12       838    2 (278), then 3 (560)   after flop 277
+13-15    838    3                       \-
 ======== ====== ======================= ==================
 
-Group sizes are 3,495, 3,631, 3,180 and 3,062 flops. The full chain
+Group sizes are 3,506, 3,642, 3,194 and 3,074 flops. The full chain
 and group description, flop by flop in shift order, is
 ``doc/scan_chains.json``, which ``make scan-description`` writes from the
 stitcher's output.

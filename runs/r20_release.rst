@@ -103,7 +103,31 @@ IR, 1.0 to 1.1
 --------------
 
 The own functional IR rose from 0.928% (1.0, run 10) to 0.998% (1.1, run
-16) at slightly less power. See below for the runs that looked into it.
+16) at slightly less power. Between the two, 1.1 added the spare
+clusters and put decap cells on the free sites where 1.0 had fill
+cells. We ran ``flow/ir.tcl`` again on the 1.1 DEF, with run 16's
+workload activity, in three variants:
+
+=================================== ========== ========== ========== ==============
+1.1 layout                          VDD (mV)   VDD        VSS        power analyzed
+=================================== ========== ========== ========== ==============
+as released (decap cells)           11.976     0.998%     0.800%     161.3 mW
+decap cells removed                 11.427     0.952%     0.758%     161.2 mW
+decap cells replaced by fill cells  11.436     0.953%     0.758%     161.2 mW
+1.0 (run 10, for reference)         11.137     0.928%     0.795%     162.2 mW
+=================================== ========== ========== ========== ==============
+
+The first run repeats run 16's figures exactly. The worst pin of each
+lies at the same place, by ``hold21312`` at (1416, 284) in the band
+south of row R4. So two thirds of the rise (0.54 of 0.84 mV on VDD)
+comes with the decap cells, and the fill cells that 1.0 had in their
+place, with the same supply pins on the rails, give the lower figure.
+The decap cells' own power is 0.14 mW of leakage, far too little to
+draw 0.54 mV at one place, so the difference lies in how the grid
+solver takes the decap cells, which we have not traced further. The
+other 0.30 mV on VDD comes with the other 1.1 changes, the spare
+clusters and the placement around them; we did not separate these.
+1.2 keeps the decap cells, and its 0.935% includes the same share.
 
 Not run
 -------

@@ -7,8 +7,8 @@ plan and the requirements later. Each row gives the failing case as it
 was found, its severity, the fix now in :doc:`plan` and
 :doc:`interface`, and the test or run that covers it. Bench runs are
 named by their plusargs. The last column gives each result in the
-release run, run 16 (commit 167c6c7), from sign-off's bench, faults and
-goals checks and the own checks that followed it.
+release run of version 1.2, run 21 (commit 54d237f), from sign-off's
+bench, faults and goals checks and the own checks that followed it.
 
 First review
 ------------
@@ -130,7 +130,7 @@ First review
      - Hold-buffer area check on every routed layout (``make check-
        hold-buffers``) and the SRAM clock offsets of ``make check-
        clocks``.
-     - hold buffers 0.78% of the cell area; SRAM clocks 0.70 to 0.94
+     - hold buffers 1.40% of the cell area; SRAM clocks 0.64 to 1.04
        ns early at slow.
 
 
@@ -219,8 +219,8 @@ Second review
        not fit the locked limit.
      - medium
      - The load writes only the 569 pilots, and stage 0 of the IFFT
-       reads zero for the other 455 addresses. A refresh is about
-       24,160 cycles.
+       takes zero for the other 455 addresses (since version 1.2
+       without reading them). A refresh is about 24,160 cycles.
      - Bench run ``workload`` and the sign-off goal on
        ``bench_refresh_cycles``.
      - 24,152 cycles against 24,576.
@@ -232,8 +232,7 @@ Release 1.2 adds register clock gates for power. The change was read
 against the requirements before the RTL was written (P1 to P3), and
 the gated RTL was read once more by a reader who had only the
 specification and the change (Q rows). The last column gives each
-result in run 20, ``make signoff SIGNOFF_FLAGS=--record`` on the gated
-layout.
+result in the release run, run 21.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +243,7 @@ layout.
      - Severity
      - Fix
      - Covered by
-     - Run 20
+     - Release run
    * - P1
      - Gating only the registers with a written enable removes about 41%
        of the flop clock edges and lands near 108 mW, short of the
@@ -257,7 +256,7 @@ layout.
        travel with them, with no multiplexer added.
      - The census (run 18) and the power of the trial layout (run 19),
        by unit and kind; the floorplan check's utilization.
-     - 55.3% of the edges removed; power and utilization in run 20.
+     - 55.3% of the edges removed; 87.6 mW, utilization 63.7%.
    * - P2
      - With the windowed-sample path gated by the window's select, its
        stages keep sample 2,047 and ``win_data`` stays non-zero after
@@ -268,7 +267,7 @@ layout.
        one clearing load after each window.
      - Bench runs ``workload`` and ``moving`` on the RTL, and the
        workload on the final netlist in sign-off's gatesim check.
-     - both runs pass; gatesim in run 20.
+     - both runs pass; gatesim passes (20 of 20).
    * - P3
      - A register-file gate on the write decode alone holds ``arm``
        high, so the window controller re-arms in every cycle and no
@@ -288,7 +287,7 @@ layout.
      - The patch is made again against the gated pilot tap, and CI
        checks that every fault patch applies without fuzz.
      - CI step ``fault-patches``; sign-off's faults check.
-     - all twelve patches apply; faults in run 20.
+     - all twelve patches apply; 12 of 12 faults caught.
    * - Q2
      - Groups that load rarely stay on the group clock with their hold
        multiplexers: the tracker's results (78 flops, once a refresh),
@@ -299,7 +298,7 @@ layout.
      - low
      - Left as they are, since the workload is well under 100 mW
        without them; run 18's record lists them correctly.
-     - Run 18 (census of ungated groups) and the power of run 20.
+     - Run 18 (census of ungated groups) and the release run's power.
      - power goal met.
    * - Q3
      - The engines' multiplier gate opens in the IFFT, which the engine
@@ -356,4 +355,4 @@ layout.
      - None needed in the RTL.
      - Sign-off's gatesim check (three random starts and all ones on
        the synthesized and final netlists) and ``tests/random_start.sh``.
-     - gatesim in run 20; 110 of 110 random-start runs pass.
+     - gatesim passes (20 of 20); 110 of 110 random-start runs pass.

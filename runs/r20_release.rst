@@ -16,10 +16,29 @@ goal included, and every own check passed after it:
    figures: ... power_mw=87.626 period_ns=9.009 setup_slack_ns=1.3005 hold_slack_ns=0.081648 ...
    SIGNOFF PASS fwt: 31 passed; not applicable: frozen, levels, record
 
+Run 21 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone of commit 54d237f with an empty build folder, 66.7 minutes
+on 8 threads. Sign-off passed with the release bars and the density
+rules, the record check held every figure to run 20's, and every own
+check passed:
+
+.. code-block:: text
+
+   PASS  faults       12 of 12 items passed, 158 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_refresh_cycles=24152 bench_offset_cycles=7 synth_cells=62029 ... power_mw=87.626 period_ns=9.009 setup_slack_ns=1.3005 hold_slack_ns=0.081648 ...
+   SIGNOFF PASS fwt: 32 passed; not applicable: frozen, levels
+
+The synthesized and final netlists, the DEF, the LEF and the Liberty
+models are byte-identical to run 20's. The GDS differs only in the
+time stamps of its records (same size, 1,413,846 fill shapes in both).
+The IR reports of run 21 are ``runs/r21_ir_func.rpt`` and
+``runs/r21_ir_shift.rpt``; the figures below hold for both runs.
+
 Before and after
 ----------------
 
-1.1 is run 16 (commit 167c6c7), 1.2 is run 20. Power is sign-off's on
+1.1 is run 16 (commit 167c6c7), 1.2 is run 21 (equal to run 20). Power is sign-off's on
 the workload at typ, broken down by ``make power-breakdown``.
 
 ================================ ============ ============
@@ -61,6 +80,25 @@ The hold buffers nearly doubled. Gated registers take their clock later
 than the ungated registers that feed them (the gate's cell and its own
 subtree), so more short paths into gated groups needed padding at the
 fast corner.
+
+Gate enables
+------------
+
+Sign-off's slack check holds the clock-gating setup and hold of every
+gate in every mode and corner. For the figures, we timed the 188 gate
+enable pins of run 20's netlist in ``func`` with OpenSTA, the views'
+SPEF and the func constraints (not a script of the project's):
+
+========== ======================================= =======================================
+corner     worst setup to a gate enable            worst hold to a gate enable
+========== ======================================= =======================================
+slow       +4.04 ns, ``u_window.u_gate_win_data``  +0.85 ns, BB2's ``u_gate_window_sample``
+fast       +6.83 ns, ``u_window.u_gate_win_data``  +0.31 ns, BB2's ``u_gate_window_sample``
+========== ======================================= =======================================
+
+The gates' clock pins arrive about 1.1 ns ahead of their flops at slow,
+which the enables' setup absorbs easily. The shift and capture modes
+were not timed this way; sign-off's slack check covers them.
 
 Mutants
 -------

@@ -90,8 +90,8 @@ block. The block's GDS holds its own fill and decap cells, and the
 whole die meets the kit's density rules alone (Activ 38.9%, Metal1 to
 Metal5 41 to 48%, TopMetal1 and TopMetal2 39%, from the density report
 of run 20). The kit's extra rules, its maximal deck with the fill rules
-included, found no marker in the 1.1 block (runs 15 and 17); they have
-not yet run on the 1.2 GDS.
+included, found no marker in the block (run 22, on the 1.2 release
+GDS).
 
 Supply
 ------

@@ -14,8 +14,8 @@ repeats the 1.1 release on it, and run 17 repeats run 15 with the open
 items empty. Run 18 breaks the 1.1 power down and counts the
 register groups' loads for release 1.2, run 19 is the first gated
 layout with a trial sign-off of power and timing, run 20 is
-``--record`` on the gated layout and run 21 ``--release`` (version
-1.2). The records give cause and fix.
+``--record`` on the gated layout, run 21 ``--release`` (version 1.2)
+and run 22 the kit's extra rules on its GDS. The records give cause and fix.
 
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================
 run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util.      record
@@ -41,4 +41,5 @@ run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util
 19    trial        +1.350    0         +0.095    0        \-    1.48 mm2    63.7%      :doc:`r19_gated_layout`
 20    sign-off     +1.301    0         +0.082    0        0     1.48 mm2    63.7%      :doc:`r20_release`
 21    release      +1.301    0         +0.082    0        0     1.48 mm2    63.7%      :doc:`r20_release`
+22    extra DRC    \-        \-        \-        \-       0     \-          \-         :doc:`r20_release`
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

@@ -167,8 +167,20 @@ other 0.30 mV on VDD comes with the other 1.1 changes, the spare
 clusters and the placement around them; we did not separate these.
 1.2 keeps the decap cells, and its 0.935% includes the same share.
 
-Not run
--------
+Run 22: the kit's extra rules
+-----------------------------
 
-The kit's extra rules (``signoff/fwt_extra.toml``) on the 1.2 GDS are a
-run of their own, recorded separately.
+The fill is new with the new layout, so the kit's extra rules ran once
+more, alone on the machine, on run 21's GDS: ``signoff run
+signoff/fwt_extra.toml -D build=FOLDER --only drc -j 2``, with FOLDER
+holding copies of run 21's synthesized netlist and final folder. It
+took 136.8 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8207 s
+   SIGNOFF PARTIAL fwt_extra (not signed off): 1 passed; not run: ...
+
+Every part of the deck reports no marker: density, wells, front, back
+and the maximal deck with the fill rules (0 items in each report
+database).

@@ -24,6 +24,13 @@ What the block needs from its neighbours
 * The host writes the twiddle table (256 words) while ``RUN`` is 0,
   after power-up and after every core reset, before the arm. A guard
   change is a new arm: clear ``RUN``, write GUARD and WSTART, set ``RUN``.
+* On parts of versions 1.0 to 1.2, wait at least 2,100 ``core_clk``
+  cycles (19 us, one window read) between clearing and setting ``RUN``.
+  Without the wait, about 8% of re-arms set ``RUN`` while a window is
+  read, and that window reaches the FFT array with some of its samples
+  replaced by the new arm's. Version 1.3 finishes the window whole, and
+  needs no wait when WSTART is at least 170 (see :doc:`plan`, Re-arm
+  inside a window). The wait is harmless on 1.3.
 * Both resets are held low for at least four ``reg_clk`` periods.
 
 Start-up sequence

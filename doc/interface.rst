@@ -129,6 +129,14 @@ Clearing ``RUN`` stops sample acceptance, pilot capture and new windows
 at once. A window being read is finished. A refresh in progress is
 abandoned, ``win_refresh`` falls and no ``win_update`` follows.
 
+A window being read is also finished when ``RUN`` is set again before
+it ends. Samples that arrive until its end are counted from 0 but not
+stored, so after such a re-arm WSTART must be at least 170 at the
+specified sample rate (686 where valids come three cycles apart for a
+whole window read), as :doc:`plan` (Re-arm inside a window) derives.
+Versions 1.0 to 1.2 corrupt that window instead, and need the wait that
+:doc:`integration` gives.
+
 Register port
 -------------
 

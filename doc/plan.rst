@@ -391,6 +391,61 @@ so all eight buffers read in lockstep. The window's running start
 R_l = (sum of the pending steps cleared so far) mod 2048 is pushed to
 the pilot tap's queue when the window begins.
 
+Re-arm inside a window
+~~~~~~~~~~~~~~~~~~~~~~
+
+A host that re-arms without a wait (clear ``RUN``, write GUARD and
+WSTART, set ``RUN``) can set ``RUN`` while a window that began before
+the arm is still being read. That window is finished, whole and in
+order, as the interface requires. From version 1.3 on, the arm still
+acts for one cycle in every unit: sample 0 is the first sample accepted
+after it, and WSTART and GUARD are taken once, at the arm. Only the
+ring writes wait. While a window that began before the arm is still
+being read, accepted samples are counted and move the write position on
+from word 0, but they are not written. Writes resume with the first
+sample accepted after that window's last select, which comes a few
+cycles after its last ring read.
+
+Versions 1.0 to 1.2 wrote the new samples at once, from ring word 0,
+so where the old window's remaining reads passed word 0 they returned
+the new samples, and that symbol went to the FFT array corrupted. The
+integration notes give the wait that avoids the case on those parts.
+
+============================================ ============================================
+arm comes                                    outcome (1.3)
+============================================ ============================================
+between windows                              every sample from 0 on is written, as in 1.2
+during a window's read, or in the ten        the window is read whole; the samples
+cycles between its begin and its read        accepted until its last select are counted
+                                             but not written
+during a read, with a WSTART write after it  the written value waits for the next arm;
+                                             window 0 starts at the value taken at the arm
+a second arm before the old window ends      the same rule, counted from the second arm
+a second arm after window 0 has begun        window 0 is now the old window; the same rule
+============================================ ============================================
+
+A counted but unwritten sample can never be part of a window, so
+window 0 must start beyond them. The longest span in which samples are
+counted but not written runs from the cycle after the arm to the last
+select of a window that began one cycle before it, 2,057 cycles. At the
+specified rate of one valid in 12.14 cycles at most 170 samples arrive
+in that span, so after a re-arm without the wait WSTART must be at least
+170. A source that keeps its valids three cycles apart for a whole
+window read, the closest the interface allows, can deliver 686, and
+needs WSTART of at least 686. A host cannot see whether its arm falls
+inside a read, so it keeps WSTART at or above the bound on every
+re-arm made without the wait, and adds one symbol length (2048 + G) to
+a smaller start.
+
+The other users of the arm take it at once, as in 1.2, and cannot
+disagree with the ring. ``RUN`` was 0 just before any arm, so the
+sequencer is idle or has abandoned its refresh, and no trigger or step
+is in flight. The register file's results and counts, the tracking loop
+and the pilot tap's start queue are cleared by the arm. The old window
+leaves after the arm, and when its carriers return from the FFT array
+they find the start queue empty, so its pilots are dropped (see `Pilot
+tap`_) and the loop never sees that symbol.
+
 Branch buffer arbiter
 ~~~~~~~~~~~~~~~~~~~~~
 

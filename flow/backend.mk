@@ -101,11 +101,13 @@ check-hold-buffers: $(FINAL)/fwt.def
 # Clusters complete, inputs tied, outputs open, none in a channel, and every
 # logic cell within reach of a cluster. spare-map renews the committed map.
 .PHONY: check-spares spare-map
+# SPARES_USED lists the spares that a metal-only change connected.
 check-spares: $(FINAL)/fwt.def
-	python3 spares/spare_map.py --def $(FINAL)/fwt.def --lef $(LEFS)
+	python3 spares/spare_map.py --def $(FINAL)/fwt.def --lef $(LEFS) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 spare-map: $(FINAL)/fwt.def
-	python3 spares/spare_map.py --def $(FINAL)/fwt.def --lef $(LEFS) --map spares/spare_map.csv
+	python3 spares/spare_map.py --def $(FINAL)/fwt.def --lef $(LEFS) $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	    --map spares/spare_map.csv
 
 # ROUTED PICTURE
 picture-routed: $(FINAL)/fwt.def

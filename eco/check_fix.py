@@ -169,7 +169,9 @@ def layer_digests(path):
             for index in layout.layer_indexes() if not cell.bbox_per_layer(index).empty()]
     placements = {}
     for instance in top.each_inst():
-        key = f"{layout.cell(instance.cell_index).name} {instance.cell_inst}"
+        key = f"{layout.cell(instance.cell_index).name} {instance.trans} {instance.cplx_trans}"
+        if instance.is_regular_array():
+            key += f" {instance.a} {instance.b} {instance.na} {instance.nb}"
         for layer in cell_layers[instance.cell_index]:
             placements.setdefault(layer, []).append(key)
     for layer, keys in placements.items():

@@ -35,7 +35,7 @@ failures=0
 expect() {
   local name=$1 want=$2 pattern=$3 log code line
   shift 3
-  log=$logs/$name.log
+  log=$logs/${name//\//_}.log
   "$@" >"$log" 2>&1
   code=$?
   line=$(grep -m 1 -E -- "$pattern" "$log" | cut -c 1-110)
@@ -99,7 +99,7 @@ fix_check() {
   "$PYTHON" eco/check_fix.py --base-def "$BASE/fwt.def" --base-gds "$BASE/fwt.gds" --edit "$FIX/edit" "$@"
 }
 expect fix/real pass "^metal fix check: PASS" fix_check --def "$FIX/final/fwt.def" --gds "$FIX/final/fwt.gds"
-expect fix/metal4 fail "outside Metal1 to Metal3 changed: 50/0" fix_check --def "$FIX/final/fwt.def" \
+expect fix/metal4 fail "outside Metal1 to Metal3 changed: .*50/0" fix_check --def "$FIX/final/fwt.def" \
   --gds "$cases/metal4.gds"
 expect fix/moved fail "COMPONENTS differs" fix_check --def "$cases/moved.def" --gds "$FIX/final/fwt.gds"
 

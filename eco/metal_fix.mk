@@ -10,7 +10,8 @@ FIX_PATCHES := eco/rtl_rearm_fix.patch eco/bench_rearm.patch
 FIX_COPIED := rtl tb tests tools constraints model
 FIX_RUNS ?=
 
-.PHONY: metal-fix-src metal-fix-synth metal-fix metal-fix-gds metal-fix-views metal-fix-signoff \
+.PHONY: metal-fix-src metal-fix-synth metal-fix metal-fix-gds metal-fix-views metal-fix-signoff metal-fix-views-check \
+    metal-fix-spare-map metal-fix-picture metal-fix-ir metal-fix-tm2 metal-fix-scan-shift \
     metal-fix-own-checks metal-fix-bench metal-fix-equiv metal-fix-four-state metal-fix-held-words \
     metal-fix-random-start check-metal-fix check-base metal-fix-faults
 
@@ -98,6 +99,24 @@ $(FIX_FINAL)/fwt.gds: $(FIX_FINAL)/fwt.def flow/gds.py flow/fill.py
 
 metal-fix-views: $(FIX_FINAL)/fwt.gds
 	$(FIX_MAKE) views
+
+metal-fix-views-check: metal-fix-views
+	$(FIX_MAKE) views-check
+
+metal-fix-spare-map: $(FIX_FINAL)/fwt.def
+	$(FIX_MAKE) spare-map
+
+metal-fix-picture: $(FIX_FINAL)/fwt.def
+	$(FIX_MAKE) picture-routed
+
+metal-fix-ir: $(FIX_FINAL)/fwt.def
+	$(FIX_MAKE) ir
+
+metal-fix-tm2: $(FIX_FINAL)/fwt.gds
+	$(FIX_MAKE) check-tm2
+
+metal-fix-scan-shift: $(FIX_FINAL)/fwt.def
+	$(FIX_MAKE) scan-shift
 
 endif
 

@@ -142,22 +142,22 @@ reason = "core reset, asserted asynchronously and released through the core's sy
 
 
 # HAND-OFF VIEWS
-# The committed abstract and timing models, which make views writes from
-# the final database.
+# The committed 1.3 abstract and timing models, which make metal-fix-views
+# writes from the fixed layout.
 [[rebuilt]]
-committed = "views/fwt.lef"
+committed = "views/1.3/fwt.lef"
 built = "$build/views/fwt.lef"
 
 [[rebuilt]]
-committed = "views/fwt_slow.lib"
+committed = "views/1.3/fwt_slow.lib"
 built = "$build/views/fwt_slow.lib"
 
 [[rebuilt]]
-committed = "views/fwt_typ.lib"
+committed = "views/1.3/fwt_typ.lib"
 built = "$build/views/fwt_typ.lib"
 
 [[rebuilt]]
-committed = "views/fwt_fast.lib"
+committed = "views/1.3/fwt_fast.lib"
 built = "$build/views/fwt_fast.lib"
 
 # FAULTS

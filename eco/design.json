@@ -56,7 +56,8 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases",
+   "build/metal_fix/src/tests/cases"
   ],
   "seconds": 20,
   "plusargs": [
@@ -69,7 +70,9 @@
    "+test=weak",
    "+test=reset",
    "+test=regs",
-   "+test=scan"
+   "+test=scan",
+   "+test=rearm +case=build/metal_fix/src/tests/cases/rearm.txt",
+   "+test=rearm_end +case=build/metal_fix/src/tests/cases/rearm_end.txt"
   ]
  },
  "spec": "doc/plan.rst",

@@ -22,6 +22,7 @@ report_worst_slack -max -digits 3 > $reports/slack.txt
 report_tns -max -digits 3 >> $reports/slack.txt
 report_worst_slack -min -digits 3 >> $reports/slack.txt
 report_tns -min -digits 3 >> $reports/slack.txt
+file delete $reports/nets.txt
 foreach net {eco13_ring_write_enable eco13_window_begun_n eco13_ring_accept_d} {
     report_net -digits 3 $net >> $reports/nets.txt
 }

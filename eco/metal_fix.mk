@@ -9,11 +9,12 @@ FIX_FINAL := $(FIX)/final
 FIX_PATCHES := eco/rtl_rearm_fix.patch eco/bench_rearm.patch
 FIX_COPIED := rtl tb tests tools constraints model
 FIX_RUNS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: metal-fix-src metal-fix-synth metal-fix metal-fix-gds metal-fix-views metal-fix-signoff metal-fix-views-check \
     metal-fix-spare-map metal-fix-picture metal-fix-ir metal-fix-tm2 metal-fix-scan-shift \
     metal-fix-own-checks metal-fix-bench metal-fix-equiv metal-fix-four-state metal-fix-held-words \
-    metal-fix-random-start check-metal-fix check-base metal-fix-faults
+    metal-fix-random-start check-metal-fix check-base metal-fix-faults metal-fix-equiv-selftest metal-fix-own-check
 
 ifneq ($(FINAL),$(FIX_FINAL))
 metal-fix-src: $(FIX_SRC)/rtl/files.f
@@ -127,6 +128,29 @@ check-metal-fix: $(FIX_FINAL)/fwt.gds
 	$(or $(PYTHON_EXE),python3) eco/check_fix.py --base-def $(FINAL)/fwt.def --def $(FIX_FINAL)/fwt.def \
 	    --base-gds $(FINAL)/fwt.gds --gds $(FIX_FINAL)/fwt.gds --edit $(FIX_EDIT) --threads $(THREADS)
 
+# RE-ARM RUNS ON 1.2
+# The new runs on the 1.2 RTL, with the bench patch alone, must fail where
+# a window read returns the new arm's samples.
+FIX_REARM_RUNS := rearm rearm_end
+FIX_1P2_PATCHES ?= eco/bench_rearm.patch
+FIX_D1_SIGNATURE := expected sample [0-9]+ of every branch, branch [0-7] holds
+
+.PHONY: metal-fix-rearm-runs metal-fix-rearm-on-1p2
+metal-fix-rearm-runs:
+	@echo $(FIX_REARM_RUNS)
+
+metal-fix-rearm-on-1p2: $(FIX_1P2_PATCHES)
+	rm -rf $(FIX)/src_1p2 $(FIX)/bench_1p2 && mkdir -p $(FIX)/src_1p2
+	cp -r $(FIX_COPIED) $(FIX)/src_1p2/
+	for patch in $(FIX_1P2_PATCHES); do patch -p1 --no-backup-if-mismatch -s -F 0 -d $(FIX)/src_1p2 < $$patch || exit 1; done
+	cd $(FIX)/src_1p2 && BUILD_DIR=$(abspath $(FIX)/bench_1p2) tests/run_bench.sh $(FIX_REARM_RUNS) \
+	    > $(abspath $(FIX)/bench_1p2.log) 2>&1; cat $(abspath $(FIX)/bench_1p2.log)
+	for run in $(FIX_REARM_RUNS); do \
+	    grep -q -E "^BENCH FAIL: .*$(FIX_D1_SIGNATURE).*\[run $$run," $(FIX)/bench_1p2/$$run.log \
+	        || { echo "metal fix: $$run did not fail on 1.2 with a window holding the new arm's samples"; exit 1; }; \
+	done
+	@echo "metal fix: every re-arm run fails on the 1.2 RTL as expected"
+
 # SIMULATION ON THE PATCHED SOURCES
 metal-fix-bench: $(FIX_SRC)/rtl/files.f
 	cd $(FIX_SRC) && BUILD_DIR=$(abspath $(FIX)/bench) tests/run_bench.sh $(FIX_RUNS)
@@ -143,6 +167,14 @@ metal-fix-held-words: $(FIX_SRC)/rtl/files.f
 metal-fix-equiv: $(FIX)/synth/fwt.v $(FIX_FINAL)/fwt.def
 	$(FIX_SRC)/tools/equiv.sh $(FIX_FINAL)/fwt.v $(FIX)/synth/stages $(FIX)/equiv/proof $(ENGINES) $(EQUIV_THREADS)
 
+metal-fix-equiv-selftest: $(FIX)/synth/fwt.v $(FIX_FINAL)/fwt.def
+	$(FIX_SRC)/tools/equiv.sh --mutate $(FIX_FINAL)/fwt.v $(FIX)/synth/stages $(FIX)/equiv/selftest $(ENGINES) \
+	    $(EQUIV_THREADS)
+
+# One 1.2 check or report on the fixed layout: make metal-fix-own-check CHECK=NAME
+metal-fix-own-check:
+	$(FIX_MAKE) $(CHECK)
+
 # SIGN-OFF OF THE FIX
 # The 1.2 own checks run on the fixed layout, with the spares it used.
 # Routing is judged by check-metal-fix, since the 1.2 route reports stand.
@@ -156,5 +188,5 @@ metal-fix-own-checks:
 	exit $$status
 
 metal-fix-signoff: $(FIX_FINAL)/fwt.gds metal-fix-views metal-fix-synth metal-fix-faults check-base
-	signoff run signoff/fwt_metal_fix.toml -j $(THREADS) --out $(FIX)/signoff $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run signoff/fwt_metal_fix.toml -j $(SIGNOFF_JOBS) --out $(FIX)/signoff $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k metal-fix-own-checks || status=1; exit $$status

@@ -103,5 +103,13 @@ expect fix/metal4 fail "outside Metal1 to Metal3 changed: .*50/0" fix_check --de
   --gds "$cases/metal4.gds"
 expect fix/moved fail "COMPONENTS differs" fix_check --def "$cases/moved.def" --gds "$FIX/final/fwt.gds"
 
+# RE-ARM RUNS ON 1.2
+# With the fix applied too, the runs pass, and the check must refuse that.
+rearm_fixed() {
+  make -s metal-fix-rearm-on-1p2 FIX_1P2_PATCHES="eco/rtl_rearm_fix.patch eco/bench_rearm.patch" \
+    FIX="$BUILD_DIR/rearm_fixed" || return 1
+}
+expect rearm/fixed fail "did not fail on 1.2" rearm_fixed
+
 echo "metal fix self-test: $((total - failures)) of $total cases as expected"
 [ $failures -eq 0 ] && echo "metal fix self-test: PASS" || { echo "metal fix self-test: FAIL"; exit 1; }

@@ -261,9 +261,22 @@ and one each of a21oi_1, xnor2_1, xor2_1, and2_1, or2_1 and mux2_1, with
 seven sg13g2_tielo cells that hold every input low. Outputs are open.
 ``spares/spare_map.csv`` gives each cluster's centre and cells, and is
 written by ``make spare-map`` from the final layout. Every logic cell
-outside the channels lies within 220 um of a cluster's centre. The
-input buffers of the north edge and the few repair buffers in the
-channels lie up to 454 um from one, since the channels take no spares.
+outside the channels lies within 220 um of a cluster's centre (205.8 um
+at most). The 260 logic cells in the channels, mostly the input buffers
+of the north edge, lie up to 453.2 um from one, since the channels take
+no spares. The spares come to 1.62% of the 76,550 logic cells.
+
+Version 1.3 uses three of them for its metal-only fix, which the map's
+``used`` column names:
+
+======================== ======== ===========================================
+spare                    cluster  use
+======================== ======== ===========================================
+``spare_B0_04_inv_1_0``  B0_04    ``window_begun`` inverted
+``spare_G05_nand2_1_1``  G05      ``idle || window_begun`` (``idle`` is held as
+                                  its complement)
+``spare_A0_04_and2_1_0`` A0_04    D of ``u_window.ring_accept``
+======================== ======== ===========================================
 
 A metal-only change uses the spares as follows:
 
@@ -280,7 +293,12 @@ A metal-only change uses the spares as follows:
   near it and ``RESET_B`` to the reset of the registers that it joins,
   and tie ``SCE`` low. It stays off the scan chains, so a flop added this
   way is not scanned and lowers the coverage a little.
-* Destroy the wires of every net whose pins changed and route them again
-  incrementally, with every other wire kept. Then extract, time every
-  mode and corner, and run the full sign-off on the changed layout.
-  Only the metal and via masks change, since the cells stay in place.
+* Route the nets whose pins changed in a scratch layout made from the
+  final DEF, with every other net held as special wiring and the router
+  kept to Metal1 to Metal3, and splice their wiring into a copy of the
+  DEF. A kept net that gains a load keeps its wiring and gains a branch
+  from its pin nearest to the load. Routed again on the database, the
+  nets would move their neighbours and lose their Metal4 and Metal5
+  shapes. Then extract, time every mode and corner, and run the full
+  sign-off on the changed layout. ``eco/metal_fix.py`` does this for
+  1.3, where only Metal1 to Metal3 and Via1 and Via2 change.

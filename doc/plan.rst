@@ -746,8 +746,8 @@ blockages, take no spares. Each rectangle is split into the fewest grid
 cells whose half diagonal is at most 210 um, with a cluster at the
 centre of each. That gives 62 clusters, 18 in band A, 18 in band B, 9
 in band C and 17 in the gaps, or 1,240 spare cells and 434 ties. The
-reach, not the share, sets the count, so the spares come to about 1.4%
-of the logic cells rather than 1%. Logic spares and ties are
+reach, not the share, sets the count, so the spares come to 1.62% of
+the 76,550 logic cells of the gated layout rather than 1%. Logic spares and ties are
 ``dont_touch``, so repair and resizing keep them. The spare flops are
 left free, because a ``dont_touch`` flop stops the clock tree builder.
 

@@ -14,3 +14,19 @@ fwt,setup_slack_ns,1.30053
 fwt,synth_cells,62029
 fwt,timed_endpoints,90727
 fwt,wire_length_um,5.56533e+06
+fwt_metal_fix,bench_offset_cycles,7
+fwt_metal_fix,bench_rearm_samples_in_read,159
+fwt_metal_fix,bench_refresh_cycles,24152
+fwt_metal_fix,cell_area_um2,1.47974e+06
+fwt_metal_fix,core_area_um2,7.58451e+06
+fwt_metal_fix,die_area_um2,7.75547e+06
+fwt_metal_fix,excepted_endpoints,416
+fwt_metal_fix,exceptions,11
+fwt_metal_fix,hold_slack_ns,0.081672
+fwt_metal_fix,max_delays_ns,9.009
+fwt_metal_fix,period_ns,9.009
+fwt_metal_fix,power_mw,87.6273
+fwt_metal_fix,setup_slack_ns,1.30053
+fwt_metal_fix,synth_cells,61925
+fwt_metal_fix,timed_endpoints,90727
+fwt_metal_fix,wire_length_um,5.56743e+06

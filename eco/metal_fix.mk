@@ -124,7 +124,7 @@ endif
 # FIX CHECKS
 # Cells, masks and the router's report on the changed nets, against the
 # 1.2 layout.
-check-metal-fix: $(FIX_FINAL)/fwt.gds
+check-metal-fix: $(FIX_FINAL)/fwt.gds $(FINAL)/fwt.gds
 	$(or $(PYTHON_EXE),python3) eco/check_fix.py --base-def $(FINAL)/fwt.def --def $(FIX_FINAL)/fwt.def \
 	    --base-gds $(FINAL)/fwt.gds --gds $(FIX_FINAL)/fwt.gds --edit $(FIX_EDIT) --threads $(THREADS)
 

@@ -356,3 +356,97 @@ result in the release run, run 21.
      - Sign-off's gatesim check (three random starts and all ones on
        the synthesized and final netlists) and ``tests/random_start.sh``.
      - gatesim passes (20 of 20); 110 of 110 random-start runs pass.
+
+Review of the metal fix (release 1.3)
+-------------------------------------
+
+A reading of the 1.2 specification and RTL for functional defects, as a
+system test would make it, found D1. The plan of the fix was then read
+by a second reader with the requirements and the plan alone, for faults
+in the fix, the ECO and its sign-off (E1 to E5). The last column gives
+each result in the release run of version 1.3, run 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 24 22 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Release run
+   * - D1
+     - A re-arm with no wait (clear ``RUN``, write GUARD and WSTART, set
+       ``RUN``) that comes while a window is read sends the ring's write
+       position to word 0, and where the old window's remaining reads
+       pass word 0 they return the new arm's samples. A bench that
+       re-armed without waiting failed 3 of 5 such re-arms; each sends
+       one corrupted symbol to the FFT array.
+     - high
+     - Ring writes wait while a window that began before the arm is
+       read (``ring_accept`` loads ``accept && (idle ||
+       window_begun)``), as a metal-only change on the spares; the
+       integration notes give the wait of one window read as the
+       workaround for 1.0 to 1.2.
+     - Bench runs ``rearm`` and ``rearm_end``, seen to fail on 1.2 (run
+       23, ``make metal-fix-rearm-on-1p2``) and passing on the patched
+       RTL and the fixed netlist; fault D1 in the fix's configuration.
+     - both runs pass, also in gatesim (24 of 24); fault D1 caught by ``rearm``.
+   * - E1
+     - Holding the arm until the old window ends moves sample 0 by up to
+       about 170 samples without the host knowing; a start 200 samples
+       late at a 1/32 guard then ends about 370 samples off, beyond the
+       pull-in, where the loop settles on the 683-sample alias.
+     - high
+     - The arm stays one cycle long and sample 0 stays the first sample
+       after it; only the ring writes wait, and the specification
+       bounds WSTART from below (170 at the specified rate).
+     - ``rearm`` and ``rearm_end`` check window 0 of every segment
+       against WSTART counted from the first sample after the arm, with
+       WSTART from 200 up.
+     - both runs pass; at most 159 samples held.
+   * - E2
+     - With a held arm, a WSTART write for the next acquisition made
+       during the old window's read reloads the margin and the ring
+       base, so window 0 moves.
+     - medium
+     - E1's fix: WSTART is taken once, at the one-cycle arm.
+     - ``rearm`` writes and reads back GUARD and WSTART during the old
+       read and checks that they apply only at the next arm.
+     - ``rearm`` passes.
+   * - E3
+     - Routing the changed nets again on the database moves neighbouring
+       nets and clock trunks, and a rerouted net loses its Metal4 and
+       Metal5 shapes, so Via3 and up cannot be held.
+     - high
+     - The changed nets are routed in a scratch layout in which every
+       other net is held as special wiring, on Metal1 to Metal3, and
+       spliced into a copy of the 1.2 DEF; kept nets that gain a load
+       keep their wiring and gain a branch.
+     - Sign-off's frozen check with ``layers`` from Via3 up, and ``make
+       check-metal-fix`` (cells, nets and GDS layers against 1.2).
+     - frozen passes, Via3 to TopMetal2 unchanged; 37 of 44 GDS layers equal to 1.2.
+   * - E4
+     - The spare check requires every spare input tied and every output
+       open, so it fails on a correct ECO.
+     - medium
+     - The ECO script writes the spares it used, and the spare check
+       keeps them in their cluster's count and checks that they are
+       really used instead of free.
+     - ``make check-spares`` with the list, and the self-test without
+       the list and with one cell left off it, which must fail.
+     - spare check passes with three used; self-test 9 of 9.
+   * - E5
+     - Putting the fixed RTL into ``rtl/`` and rebuilding 1.2 by
+       reversing the patch breaks the rule that the frozen design's RTL
+       and scripts stay as they are, and CI would build a layout that
+       is not the release.
+     - medium
+     - ``rtl/`` and ``tb/`` stay as in 1.2; the fix and the new runs are
+       patches in ``eco/`` applied to a copy, and the fix has its own
+       configuration, ``signoff/fwt_metal_fix.toml``.
+     - ``make check-base`` (the rebuilt 1.2 layout equals run 21 by
+       checksums) in CI and in the release run; the fix's bench, equiv
+       and rtl checks run on the patched copy.
+     - 3 of 3 files equal run 21; bench, equiv and rtl pass.

@@ -15,7 +15,11 @@ items empty. Run 18 breaks the 1.1 power down and counts the
 register groups' loads for release 1.2, run 19 is the first gated
 layout with a trial sign-off of power and timing, run 20 is
 ``--record`` on the gated layout, run 21 ``--release`` (version 1.2)
-and run 22 the kit's extra rules on its GDS. The records give cause and fix.
+and run 22 the kit's extra rules on its GDS. For release 1.3, run 23
+is the re-arm runs on the 1.2 RTL and on the fix, run 24 the metal fix
+on the rebuilt 1.2 layout with a trial sign-off, run 25 ``--record`` on
+the fixed layout, run 26 ``--release`` (version 1.3) and run 27 the
+kit's extra rules on its GDS. The records give cause and fix.
 
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================
 run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util.      record
@@ -42,4 +46,9 @@ run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util
 20    sign-off     +1.301    0         +0.082    0        0     1.48 mm2    63.7%      :doc:`r20_release`
 21    release      +1.301    0         +0.082    0        0     1.48 mm2    63.7%      :doc:`r20_release`
 22    extra DRC    \-        \-        \-        \-       0     \-          \-         :doc:`r20_release`
+23    bench        \-        \-        \-        \-       \-    \-          \-         :doc:`r23_rearm_runs`
+24    metal fix    +1.301    0         +0.082    0        0     1.48 mm2    63.7%      :doc:`r24_metal_fix`
+25    sign-off     +1.301    0         +0.082    0        0     1.48 mm2    63.7%      :doc:`r25_release`
+26    release      +1.301    0         +0.082    0        0     1.48 mm2    63.7%      :doc:`r25_release`
+27    extra DRC    \-        \-        \-        \-       open  \-          \-         :doc:`r25_release`
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

@@ -61,19 +61,17 @@ a valid every third cycle, the fastest the interface allows.
 Results
 -------
 
-====================================== =========== =====================================
-sources                                runs        result
-====================================== =========== =====================================
-1.2 RTL, 1.2 bench                     10 and      all pass
-                                       engines4
-1.2 RTL, patched bench                 10 and      all pass, same figures (24,152 and 7)
-                                       engines4
-1.2 RTL, patched bench                 ``rearm``   FAIL
-1.2 RTL, patched bench                 ``rearm_end`` FAIL (its last no-wait arm); the wait
+================================ ================= ======================================
+sources                          runs              result
+================================ ================= ======================================
+1.2 RTL, 1.2 bench               ten and engines4  all pass
+1.2 RTL, patched bench           ten and engines4  all pass, same figures (24,152 and 7)
+1.2 RTL, patched bench           ``rearm``         FAIL
+1.2 RTL, patched bench           ``rearm_end``     FAIL at its last no-wait arm; the wait
                                                    part and the end sweep pass
-1.2 RTL and fix, patched bench         all 12 and  all pass; ``rearm`` and ``rearm_end``
-                                       engines4    also from 10 random starts each
-====================================== =========== =====================================
+1.2 RTL and fix, patched bench   all twelve and    all pass; ``rearm`` and ``rearm_end``
+                                 engines4          also from ten random starts each
+================================ ================= ======================================
 
 The first failures on 1.2:
 

@@ -197,11 +197,15 @@ write("model_setup", "fwt_slow.lib", lib[:begin] + tables + lib[end:])
 spef = (views / "fwt_typ.spef").read_text()
 write("spef_cut", "fwt_typ.spef", spef[: len(spef) // 2])
 
-# typ parasitics without the third net's block
-blocks = [found.start() for found in re.finditer(r"^\*D_NET ", spef, re.M)]
-if len(blocks) < 4:
-    sys.exit("too few nets in fwt_typ.spef")
-write("spef_net_dropped", "fwt_typ.spef", spef[: blocks[2]] + spef[blocks[3]:])
+# typ parasitics without the block of the first net that a cell drives,
+# since a net driven by an input port is not a driver that the check counts
+blocks = [found.start() for found in re.finditer(r"^\*D_NET ", spef, re.M)] + [len(spef)]
+driven = [index for index in range(len(blocks) - 1)
+          if re.search(r"^\*I \S+ O ", spef[blocks[index]:blocks[index + 1]], re.M)]
+if not driven:
+    sys.exit("no net driven by a cell in fwt_typ.spef")
+first = driven[0]
+write("spef_net_dropped", "fwt_typ.spef", spef[: blocks[first]] + spef[blocks[first + 1]:])
 
 # shift constraints that name a port the block lacks
 sdc = (views / "fwt_shift.sdc").read_text()

@@ -415,8 +415,8 @@ integration notes give the wait that avoids the case on those parts.
 arm comes                                    outcome (1.3)
 ============================================ ============================================
 between windows                              every sample from 0 on is written, as in 1.2
-during a window's read, or in the ten        the window is read whole; the samples
-cycles between its begin and its read        accepted until its last select are counted
+during a window's read, or between its       the window is read whole; the samples
+begin and its first read                     accepted until its last select are counted
                                              but not written
 during a read, with a WSTART write after it  the written value waits for the next arm;
                                              window 0 starts at the value taken at the arm

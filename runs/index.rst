@@ -50,5 +50,5 @@ run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util
 24    metal fix    +1.301    0         +0.082    0        0     1.48 mm2    63.7%      :doc:`r24_metal_fix`
 25    sign-off     +1.301    0         +0.082    0        0     1.48 mm2    63.7%      :doc:`r25_release`
 26    release      +1.301    0         +0.082    0        0     1.48 mm2    63.7%      :doc:`r25_release`
-27    extra DRC    \-        \-        \-        \-       open  \-          \-         :doc:`r25_release`
+27    extra DRC    \-        \-        \-        \-       0     \-          \-         :doc:`r25_release`
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

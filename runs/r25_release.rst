@@ -51,8 +51,20 @@ Run 27: the kit's extra rules
 -----------------------------
 
 The fill of Metal2 and Metal3 changed with the fix, so the kit's extra
-rules are to run once more, alone on the machine, on run 26's GDS. This
-run has not yet been made.
+rules ran once more, alone on the machine, on run 26's GDS: ``signoff
+run signoff/fwt_extra.toml -D build=FOLDER --only drc -j 2``, with
+FOLDER holding copies of run 26's synthesis of the fixed RTL and its
+fixed final folder (the configuration's design description is 1.2's,
+which the drc check does not read). It took 133.8 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8028 s
+   SIGNOFF PARTIAL fwt_extra (not signed off): 1 passed; not run: ...
+
+Every part of the deck reports no marker: density, wells, front, back
+and the maximal deck with the fill rules (0 items in each report
+database).
 
 Frozen against 1.2
 ------------------

@@ -123,7 +123,6 @@ power-breakdown:
 include flow/backend.mk
 include flow/views.mk
 include tools/equiv.mk
-include eco/metal_fix.mk
 
 # SCAN SHIFT SIMULATION
 # The self-test runs the same bench on chain descriptions with two flops

@@ -69,7 +69,9 @@
    "+test=weak",
    "+test=reset",
    "+test=regs",
-   "+test=scan"
+   "+test=scan",
+   "+test=rearm",
+   "+test=rearm_end"
   ]
  },
  "spec": "doc/plan.rst",

@@ -26,7 +26,17 @@ from closed_loop import (
     TimingError,
     run_segment,
 )
-from fwt_model import LAST_PILOT, guard_length, guard_taps, symbol_length, to_signed, twiddle_table, twiddle_word
+from fwt_model import (
+    LAST_PILOT,
+    N,
+    RING_POSITIONS,
+    guard_length,
+    guard_taps,
+    symbol_length,
+    to_signed,
+    twiddle_table,
+    twiddle_word,
+)
 
 CASE_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -293,6 +303,78 @@ def case_engines4():
     return [segment], check
 
 
+# RE-ARM CASES
+# The bench arms these segments one after another, each inside or just
+# after a window read of the segment before, so they share GAIN, LIMIT and
+# THRESHOLD and differ only in GUARD and WSTART. Each channel's first path
+# lies a little after WSTART. A segment describes the windows up to the one
+# that the next arm cuts, most of them window 0 alone, whose ring position
+# is WSTART. A segment of no windows is armed and armed again before its
+# window 0 begins.
+def rearm_segment(seed, guard, wstart, phase0=0, windows=1, lead=100):
+    channel = make_channel(seed, guard, static_start(wstart + lead, guard))
+    return Segment(channel, guard=guard, wstart=wstart, phase0=phase0, windows=windows)
+
+
+def crossing(start):
+    """Sample of a window at which its reads pass ring word 0, or None."""
+    position = start % RING_POSITIONS
+    return RING_POSITIONS - position if position + N > RING_POSITIONS else None
+
+
+def rearm_check(segments, crossings):
+    # crossings maps a segment to the sample after which the reads of the
+    # window that the bench re-arms in must pass ring word 0
+    def check(outcomes):
+        for segment, outcome in zip(segments, outcomes):
+            assert segment.wstart >= 200, segment.wstart
+            if segment.windows >= 4:
+                assert steps_of(outcome)[3] != 0, steps_of(outcome)
+        for index, (window, low) in crossings.items():
+            segment = segments[index]
+            start = segment.wstart + window * symbol_length(segment.guard)
+            assert (crossing(start) or 0) >= low, (index, window, crossing(start))
+
+    return check
+
+
+def case_rearm():
+    # Re-arms inside window reads at the specified sample rate. Segment 0
+    # is armed again early in its window 2, during a refresh, and GUARD and
+    # WSTART of segment 2 are written before that window ends. Segment 2 is
+    # then armed by RUN alone, late in the window of segment 1. Then come a
+    # late arm in window 1 of segment 2, an arm as early in window 0 as the
+    # register sequence allows, and two arms early in window 1 of segment 4
+    # followed by one between windows, into a segment whose samples the
+    # bench sends three cycles apart.
+    segments = [
+        rearm_segment(101, 0, 400, phase0=0, windows=3, lead=160),
+        rearm_segment(102, 3, 800, phase0=1),
+        rearm_segment(103, 0, 1000, phase0=2, windows=2, lead=200),
+        rearm_segment(104, 1, 600, phase0=3),
+        rearm_segment(105, 3, 800, phase0=0, windows=2),
+        rearm_segment(106, 0, 300, windows=0),
+        rearm_segment(107, 1, 400, windows=0),
+        rearm_segment(108, 2, 200, phase0=1, lead=200),
+    ]
+    crossings = {0: (2, 400), 1: (0, 1050), 2: (1, 1050), 3: (0, 400), 4: (1, 400)}
+    return segments, rearm_check(segments, crossings)
+
+
+def case_rearm_end():
+    # Two arms after the integration notes' wait, then fourteen segments of
+    # one window, each armed again near the end of the window of the one
+    # before, then one whose window 0 ends on ring word 0, and a last one of
+    # four windows. All but the last take their samples three cycles apart
+    # in the bench, which the one-window segments allow.
+    segments = [rearm_segment(141, 0, 600), rearm_segment(142, 3, 700, phase0=1)]
+    segments += [rearm_segment(151 + k, k % 4, 200 + 50 * k, phase0=k % 4) for k in range(14)]
+    segments.append(rearm_segment(165, 2, 516, phase0=2))
+    segments.append(rearm_segment(166, 0, 300, phase0=3, windows=4, lead=200))
+    crossings = {0: (0, 400), 1: (0, 1050), 16: (0, 2046)}
+    return segments, rearm_check(segments, crossings)
+
+
 CASES = {
     "workload": case_workload,
     "guards": case_guards,
@@ -302,6 +384,8 @@ CASES = {
     "pullin": case_pullin,
     "weak": case_weak,
     "reset": case_reset,
+    "rearm": case_rearm,
+    "rearm_end": case_rearm_end,
 }
 ENGINE_CASES = {"engines4": case_engines4}
 

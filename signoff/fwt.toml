@@ -128,6 +128,11 @@ built = "$build/views/fwt_fast.lib"
 # FAULTS
 # One deliberate bug for each serious case of the design review that a
 # bench run covers, named by the review case.
+# D1: a re-arm inside a window writes the ring at once
+[[fault]]
+patch = "tests/faults/d1_rearm_writes_ring.patch"
+fails = "bench"
+
 # R1: pilot slots rotated by the last start issued, not their own symbol's
 [[fault]]
 patch = "tests/faults/r1_rotation_last_start.patch"

@@ -84,6 +84,7 @@ module fwt_bench #(
   string  waiting_for = "start";
   int     memories_watched = 0;   // set by the bound checks, where built in
   int     engines_watched  = 0;
+  bit     rearm_run   = 0;        // rearm or rearm_end, which arm again inside window reads
 
   function automatic void fail(string message);
     $display("BENCH FAIL: %s [run %s, %0.3f ns, core cycle %0d]", message, test_name, $realtime, cycle);
@@ -347,6 +348,7 @@ module fwt_bench #(
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = DEFAULT_TEST;
+    rearm_run = test_name == "rearm" || test_name == "rearm_end";
     scan_test = test_name == "scan";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 9.009;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
@@ -665,6 +667,10 @@ module fwt_bench #(
     segment_t s;
     window_open   = 0;
     window_closed = 0;
+    if (rearm_run && window_segment >= 0 && window_segment != active_segment) begin
+      close_old_window();
+      return;
+    end
     windows_done++;
     if (window_segment < 0 || window_segment != active_segment) return;
     s = segments[window_segment];
@@ -802,6 +808,7 @@ module fwt_bench #(
         watch_refresh();
       end
     end
+    if (rearm_run) record_edge();
     fft_in_2 <= fft_in_1;
     fft_in_1 <= fft_in;
 
@@ -1469,6 +1476,522 @@ module fwt_bench #(
     expect_read(STATUS, 32'h0, "STATUS after the core reset in scan mode");
   endtask
 
+  // RE-ARM RUNS
+  // Every segment after the first is armed again inside, or just after, a
+  // window read: RUN 0, GUARD, WSTART and RUN 1 back to back through the
+  // register port, with no wait for the window to end unless the plan says.
+  localparam int POINT_EARLY = 0;   // sequence starts at the first sample of a window
+  localparam int POINT_FIRST = 1;   // window 0, sequence starts just after its begin
+  localparam int POINT_LATE  = 2;   // arm some samples before the reads pass ring word 0
+  localparam int POINT_END   = 3;   // arm at an offset from the last sample of window 0
+  localparam int POINT_SOON  = 4;   // next sequence right after the previous arm
+  localparam int POINT_QUIET = 5;   // after the old window, before window 0 of the armed segment
+
+  localparam int SEQUENCE_FULL = 0; // RUN 0, GUARD, WSTART, RUN 1
+  localparam int SEQUENCE_BARE = 1; // RUN 0, RUN 1
+  localparam int SEQUENCE_WAIT = 2; // as FULL, with a window read before RUN 1
+
+  localparam int RING_POSITIONS = 2562;
+  localparam int LATE_LEAD      = 150;  // samples from the arm to ring word 0, unless the plan says
+  localparam int WAIT_CYCLES    = 2100;
+  localparam int HISTORY        = 256;
+  localparam int SWEEP_POINTS   = 14;   // end sweep, offsets -13 to 0
+  localparam int FAST_ADD       = 1;    // strobe of the fast segments, a valid every third cycle
+  localparam int FAST_MOD       = 3;
+
+  // The window read of a ring word leads its first sample at win_data by 7
+  // to 9 cycles, with the slot. Only the position reports use it.
+  localparam int READ_LEAD = 8;
+
+  // Nominal cycles from the start of a sequence to the cycle in which the
+  // window controller sees the arm; the phase of reg_clk moves it by a few.
+  localparam int FULL_CYCLES = 107;
+  localparam int BARE_CYCLES = 41;
+
+  typedef struct {
+    int point;
+    int kind;
+    int offset;        // POINT_END: arm less last sample cycle; POINT_LATE: samples to ring word 0
+    int window;        // POINT_EARLY, POINT_LATE: window of the old segment that the arm falls in
+    int results;       // refreshes of the old segment read before the point
+    bit store_next;    // write the next segment's GUARD and WSTART after the arm
+    bit fast;          // the armed segment's valids come three cycles apart
+  } rearm_t;
+
+  // arm locator
+  realtime reg_edge_time[8];
+  int      reg_edges = 0;
+  realtime edge_time[HISTORY];
+  int      edge_segment[HISTORY];
+  int      edge_window[HISTORY];
+  int      edge_pos[HISTORY];       // samples of the window seen, -1 between windows
+  int      edge_base[HISTORY];
+  longint  edge_since_end[HISTORY];
+  longint  window_end_cycle = 0;     // cycle of the last sample of the last window
+  int      ended_segment = -1;
+  int      ended_window = -1;
+  bit      end_noted = 0;
+  bit      arm_watch = 0;
+  bit      arm_located = 0;
+  longint  arm_cycle = 0;
+
+  // re-arm records
+  int      rearms = 0;
+  int      rearm_segment_of[int];     // segment armed
+  longint  rearm_cycle_of[int];
+  int      rearm_old_segment[int];    // window being read at the arm, else -1
+  int      rearm_old_window[int];
+  bit      rearm_in_read[int];
+  int      open_rearms[$];            // re-arms whose old window is still read
+  int      samples_in_read_worst = -1;
+  int      end_offsets[$];
+
+  always @(posedge reg_clock) begin
+    if (rearm_run) begin
+      reg_edge_time[reg_edges % 8] = $realtime;
+      reg_edges++;
+    end
+  end
+
+  // The port takes a request at a reg_clk edge, the core performs it at the
+  // third core_clk edge after that one, and reg_ack rises three reg_clk edges
+  // after the one that took the request. The window controller sees the arm
+  // in the cycle after the core performs it, and acts on it at the edge that
+  // ends that cycle, which arm_cycle names.
+  function automatic void locate_arm();
+    realtime now;
+    realtime taken;
+    int      latest;
+    longint  first;
+    now    = $realtime;
+    latest = -1;
+    for (int k = reg_edges - 1; k >= 0 && k >= reg_edges - 8; k--)
+      if (reg_edge_time[k % 8] < now) begin
+        latest = k;
+        break;
+      end
+    if (latest < 3) begin
+      fail("arm locator: too few reg_clk edges recorded");
+      return;
+    end
+    taken = reg_edge_time[(latest - 3) % 8];
+    first = -1;
+    for (longint c = cycle - HISTORY + 8; c <= cycle; c++)
+      if (c >= 0 && edge_time[c % HISTORY] > taken) begin
+        first = c;
+        break;
+      end
+    if (first < 0 || first + 4 > cycle) begin
+      fail("arm locator: no core_clk edge after the request was taken");
+      return;
+    end
+    arm_cycle   = first + 4;
+    arm_located = 1;
+  endfunction
+
+  function automatic void record_edge();
+    int e;
+    e = int'(cycle % HISTORY);
+    if (window_closed && !end_noted) begin
+      window_end_cycle = cycle;
+      ended_segment    = window_segment;
+      ended_window     = window_index;
+      end_noted = 1;
+      foreach (open_rearms[k]) report_end(open_rearms[k]);
+      for (int k = open_rearms.size() - 1; k >= 0; k--)
+        if (rearm_old_segment[open_rearms[k]] == ended_segment && rearm_old_window[open_rearms[k]] == ended_window)
+          open_rearms.delete(k);
+    end
+    if (window_open) end_noted = 0;
+    edge_time[e]      = $realtime;
+    edge_segment[e]   = window_segment;
+    edge_window[e]    = window_index;
+    edge_base[e]      = window_base;
+    edge_pos[e]       = window_open ? window_pos : (window_closed ? WINDOW_LENGTH : -1);
+    edge_since_end[e] = cycle - window_end_cycle;
+    if (arm_watch && reg_ack) begin
+      arm_watch = 0;
+      locate_arm();
+    end
+  endfunction
+
+  function automatic int ring_word_of(int sample);
+    return (sample % RING_POSITIONS) / 3;
+  endfunction
+
+  // sample of a window at which its reads pass ring word 0, else -1
+  function automatic int crossing(int base);
+    int ring;
+    ring = base % RING_POSITIONS;
+    return ring + WINDOW_LENGTH > RING_POSITIONS ? RING_POSITIONS - ring : -1;
+  endfunction
+
+  // Reports where the located arm came and keeps it for the close report.
+  function automatic void report_arm(int segment);
+    int    e, pos, base, wrap, read_pos;
+    string where;
+    e = int'(arm_cycle % HISTORY);
+    pos  = edge_pos[e];
+    base = edge_base[e];
+    rearm_segment_of[rearms]  = segment;
+    rearm_cycle_of[rearms]    = arm_cycle;
+    rearm_in_read[rearms]     = pos > 0;
+    rearm_old_segment[rearms] = rearm_in_read[rearms] ? edge_segment[e] : -1;
+    rearm_old_window[rearms]  = edge_window[e];
+    if (rearm_in_read[rearms]) begin
+      wrap     = crossing(base);
+      read_pos = pos - 1 + READ_LEAD;
+      if (read_pos < WINDOW_LENGTH)
+        where = $sformatf("reads at ring word %0d (sample %0d)", ring_word_of(base + read_pos), read_pos);
+      else
+        where = "its reads all issued";
+      if (wrap > read_pos)
+        where = {where, $sformatf(", its reads pass ring word 0 at sample %0d", wrap)};
+      else if (wrap >= 0)
+        where = {where, $sformatf(", its reads passed ring word 0 at sample %0d", wrap)};
+      else
+        where = {where, ", its reads do not pass ring word 0"};
+      note($sformatf("re-arm %0d to segment %0d: arm at cycle %0d, window %0d of segment %0d at sample %0d (ring word %0d), %s",
+                     rearms, segment, arm_cycle, edge_window[e], edge_segment[e], pos - 1,
+                     ring_word_of(base + pos - 1), where));
+      if (ended_segment == edge_segment[e] && ended_window == edge_window[e] && window_end_cycle >= arm_cycle)
+        report_end(rearms);
+      else
+        open_rearms.push_back(rearms);
+    end else begin
+      note($sformatf("re-arm %0d to segment %0d: arm at cycle %0d, no window read, %0d cycles after the last sample of window %0d of segment %0d",
+                     rearms, segment, arm_cycle, edge_since_end[e], edge_window[e], edge_segment[e]));
+    end
+    rearms++;
+  endfunction
+
+  // Once the window read at a re-arm has ended, the samples of the new arm
+  // accepted before its last sample bound those that the ring could not take.
+  function automatic void report_end(int r);
+    longint last_read;
+    int     count;
+    string  side;
+    string  samples;
+    if (rearm_old_segment[r] != ended_segment || rearm_old_window[r] != ended_window) return;
+    last_read = window_end_cycle - READ_LEAD;
+    side = last_read >= rearm_cycle_of[r] ? "after" : "before";
+    samples = "";
+    if (rearm_segment_of[r] == active_segment) begin
+      count = 0;
+      while (count < sample_count && accept_cycle[count] < window_end_cycle) count++;
+      if (count > samples_in_read_worst) samples_in_read_worst = count;
+      samples = $sformatf(", %0d samples of segment %0d accepted before its last sample", count, active_segment);
+    end
+    end_offsets.push_back(int'(rearm_cycle_of[r] - window_end_cycle));
+    note($sformatf("re-arm %0d: window %0d of segment %0d ended %0d cycles after the arm, its last read about %0d cycles %s the arm%s",
+                   r, ended_window, ended_segment, window_end_cycle - rearm_cycle_of[r],
+                   last_read >= rearm_cycle_of[r] ? last_read - rearm_cycle_of[r] : rearm_cycle_of[r] - last_read,
+                   side, samples));
+  endfunction
+
+  // A window read at the arm still returns its symbol from the FFT array.
+  function automatic void close_old_window();
+    segment_t s;
+    symbol_t  symbol;
+    progress();
+    s = segments[window_segment];
+    symbol.segment   = window_segment;
+    symbol.window    = window_index;
+    symbol.phase     = 2'(int'(s.l0) + window_index);
+    symbol.due       = cycle + s.fft_latency;
+    symbol.period    = s.carrier_period;
+    symbol.synthetic = 1;
+    symbol_queue.push_back(symbol);
+    fft_busy = 1;
+  endfunction
+
+  task automatic wait_cycle(input longint target);
+    while (cycle < target) @(posedge core_clock);
+  endtask
+
+  // Clears RUN, writes the segment's GUARD and WSTART, and sets RUN. Returns
+  // once the arm has been located.
+  task automatic rearm_sequence(input int segment, input int kind);
+    segment_t s;
+    s = segments[segment];
+    waiting_for = $sformatf("the re-arm to segment %0d", segment);
+    abandon_allowed = 1;
+    reg_write(CTRL, 32'd0);
+    segment_running   = 0;
+    run_cleared_cycle = cycle;
+    strobe_mode       = STROBE_FREE;
+    if (kind != SEQUENCE_BARE) begin
+      reg_write(GUARD, 32'(s.guard));
+      reg_write(WSTART, 32'(s.wstart));
+    end
+    if (kind == SEQUENCE_WAIT) wait_cycle(cycle + WAIT_CYCLES);
+
+    // a window that ends before the arm is acknowledged returns its symbol
+    extra_symbols = 1;
+    arm_located = 0;
+    arm_watch   = 1;
+    arm(segment);
+    extra_symbols = segment + 1 < segments.size();
+    wait (arm_located);
+    report_arm(segment);
+  endtask
+
+  // Registers restart at the arm, while the old window is still read.
+  task automatic check_restart(input int segment);
+    expect_read(WINDOWS, 32'h0, $sformatf("WINDOWS after the arm of segment %0d", segment));
+    expect_read(STATUS, 32'h1, $sformatf("STATUS after the arm of segment %0d", segment));
+    expect_read(PEAK, 32'h0, $sformatf("PEAK after the arm of segment %0d", segment));
+  endtask
+
+  // rearm: points inside a read, at the specified sample rate. Segments 0,
+  // 2 and 4 are armed again in a window after window 0, whose start the
+  // case gives and whose ring position follows from GUARD, segments 0 and 4
+  // once their first refresh has been read. The last segment, armed between
+  // windows, takes its valids three cycles apart.
+  // rearm_end: two arms after the integration notes' wait, the sweep over
+  // the end of a read, and a late arm into the last segment. Up to that
+  // arm the segments take their valids three cycles apart, the fastest
+  // the interface allows, to shorten the run. The rate moves no point.
+  // The strobe is off while the arm is written, so the first sample of the
+  // armed segment comes 15 or more cycles after the arm, and each of these
+  // arms comes after the read or at most 16 cycles before its end.
+  function automatic rearm_t rearm_plan(int segment);
+    rearm_t plan;
+    int     last;
+    plan.point      = POINT_EARLY;
+    plan.kind       = SEQUENCE_FULL;
+    plan.offset     = LATE_LEAD;
+    plan.window     = 0;
+    plan.results    = 0;
+    plan.store_next = 0;
+    plan.fast       = 0;
+    last = segments.size() - 1;
+    case (test_name)
+      "rearm":
+        case (segment)
+          1: begin
+            plan.window     = 2;
+            plan.results    = 1;
+            plan.store_next = 1;
+          end
+          2: begin
+            plan.point = POINT_LATE;
+            plan.kind  = SEQUENCE_BARE;
+          end
+          3: begin
+            plan.point  = POINT_LATE;
+            plan.window = 1;
+          end
+          4: plan.point = POINT_FIRST;
+          5: begin
+            plan.window  = 1;
+            plan.results = 1;
+          end
+          6: plan.point = POINT_SOON;
+          7: begin
+            plan.point = POINT_QUIET;
+            plan.fast  = 1;
+          end
+          default: ;
+        endcase
+      "rearm_end": begin
+        plan.fast = segment < last;
+        if (segment == 1) begin
+          plan.kind = SEQUENCE_WAIT;
+        end else if (segment == 2) begin
+          plan.point = POINT_LATE;
+          plan.kind  = SEQUENCE_WAIT;
+        end else if (segment > 2 && segment < last) begin
+          plan.point  = POINT_END;
+          plan.offset = segment + 1 - last;
+        end else if (segment == last) begin
+          // 100 samples before the old window's last read, which is of
+          // ring word 0
+          plan.point  = POINT_LATE;
+          plan.offset = 100;
+        end
+      end
+      default: fail($sformatf("no re-arm plan for run %s", test_name));
+    endcase
+    return plan;
+  endfunction
+
+  // Waits for window index of the active segment, which must be caught at
+  // its first sample and whose reads must pass ring word 0 no earlier than
+  // sample low.
+  task automatic wait_wrapping_window(input int index, input int low, output int wrap);
+    waiting_for = $sformatf("window %0d of segment %0d", index, active_segment);
+    wait (windows_begun > index);
+    wrap = crossing(window_base);
+    if (!window_open || window_index != index || window_pos > 1)
+      fail($sformatf("segment %0d: window %0d had begun before the bench waited for it", active_segment, index));
+    else if (wrap < low)
+      fail($sformatf("segment %0d window %0d: its reads pass ring word 0 at sample %0d, not at %0d or after",
+                     active_segment, index, wrap, low));
+  endtask
+
+  task automatic rearm_to(input int segment);
+    rearm_t   plan;
+    segment_t old;
+    int       wrap, index;
+    longint   start, first_cycle;
+    plan  = rearm_plan(segment);
+    old   = segments[segment - 1];
+    index = rearms;
+
+    if (plan.results > 0) begin
+      target_results = plan.results;
+      waiting_for = $sformatf("segment %0d: %0d refreshes", segment - 1, target_results);
+      wait (updates_read >= target_results && !reader_busy);
+    end
+    quiesce_reader();
+
+    case (plan.point)
+      POINT_EARLY: begin
+        wait_wrapping_window(plan.window, 400, wrap);
+        rearm_sequence(segment, plan.kind);
+      end
+      POINT_FIRST: begin
+        // window 0 begins once the word that holds sample WSTART + 2047 is
+        // written; start 12 cycles after its last sample is offered
+        int last_of_word;
+        last_of_word = 3 * ((int'(old.wstart) + WINDOW_LENGTH - 1) / 3) + 2;
+        waiting_for = $sformatf("sample %0d of segment %0d", last_of_word, segment - 1);
+        wait (sample_count > last_of_word);
+        wait_cycle(accept_cycle[last_of_word] + 12);
+        rearm_sequence(segment, plan.kind);
+      end
+      POINT_LATE: begin
+        wait_wrapping_window(plan.window, plan.offset + 900, wrap);
+        first_cycle = window_first_cycle[plan.window];
+        start = first_cycle + wrap - plan.offset
+                - (plan.kind == SEQUENCE_BARE ? BARE_CYCLES : FULL_CYCLES);
+        wait_cycle(start);
+        rearm_sequence(segment, plan.kind);
+      end
+      POINT_END: begin
+        waiting_for = $sformatf("window 0 of segment %0d", segment - 1);
+        wait (window_open && window_segment == active_segment && window_index == 0);
+        first_cycle = window_first_cycle[0];
+        start = first_cycle + WINDOW_LENGTH - 1 + plan.offset - FULL_CYCLES;
+        wait_cycle(start);
+        rearm_sequence(segment, plan.kind);
+      end
+      POINT_SOON: rearm_sequence(segment, plan.kind);
+      POINT_QUIET: begin
+        waiting_for = "the end of the window read at the last arm";
+        wait (open_rearms.size() == 0);
+        wait_cycle(cycle + 1000);
+        rearm_sequence(segment, plan.kind);
+      end
+      default: ;
+    endcase
+
+    // the point must have been met
+    if (plan.kind == SEQUENCE_WAIT) begin
+      if (rearm_in_read[index])
+        fail($sformatf("re-arm %0d came inside a window read although RUN 1 waited", index));
+    end else begin
+      case (plan.point)
+        POINT_EARLY, POINT_FIRST:
+          if (!rearm_in_read[index])
+            fail($sformatf("re-arm %0d missed its point: no window was read at the arm", index));
+        POINT_LATE:
+          if (!rearm_in_read[index]
+              || edge_pos[arm_cycle % HISTORY] - 1 + READ_LEAD >= crossing(edge_base[arm_cycle % HISTORY]))
+            fail($sformatf("re-arm %0d missed its point: not before the reads pass ring word 0", index));
+        POINT_SOON:
+          if (!rearm_in_read[index] || rearm_old_window[index] != rearm_old_window[index - 1]
+              || rearm_old_segment[index] != rearm_old_segment[index - 1])
+            fail($sformatf("re-arm %0d missed its point: not in the read of re-arm %0d", index, index - 1));
+        POINT_QUIET:
+          if (rearm_in_read[index])
+            fail($sformatf("re-arm %0d missed its point: a window was read at the arm", index));
+        default: ;
+      endcase
+    end
+
+    // GUARD and WSTART written during the old window's read wait for the
+    // next arm
+    if (plan.store_next) begin
+      segment_t next;
+      next = segments[segment + 1];
+      reg_write(GUARD, 32'(next.guard));
+      reg_write(WSTART, 32'(next.wstart));
+      expect_read(GUARD, 32'(next.guard), "GUARD written after the arm");
+      expect_read(WSTART, 32'(next.wstart), "WSTART written after the arm");
+      if (open_rearms.size() == 0 || open_rearms[$] != index)
+        fail($sformatf("re-arm %0d: the old window ended before GUARD and WSTART were written", index));
+      else
+        note($sformatf("GUARD %0d and WSTART %0d written during the read of window %0d of segment %0d",
+                       next.guard, next.wstart, rearm_old_window[index], rearm_old_segment[index]));
+    end
+
+    // an arm that the next follows at once is not read back
+    if (segment + 1 >= segments.size() || rearm_plan(segment + 1).point != POINT_SOON)
+      check_restart(segment);
+  endtask
+
+  task automatic play_rearm();
+    segment_t first;
+    int       expected;
+    first = segments[0];
+    expected = test_name == "rearm" ? 8 : SWEEP_POINTS + 4;
+    if (segments.size() != expected)
+      fail($sformatf("case file: %0d segments, the plan of run %s has %0d", segments.size(), test_name, expected));
+    foreach (segments[s]) begin
+      if (segments[s].kp != first.kp || segments[s].ki != first.ki || segments[s].limit != first.limit
+          || segments[s].threshold != first.threshold || segments[s].reset_kind != RESET_NONE)
+        fail($sformatf("case file: segment %0d differs from segment 0 in more than GUARD and WSTART", s));
+
+      // the model's timing holds at the specified rate, so a faster
+      // segment describes at most one window
+      if (rearm_plan(s).fast) begin
+        if (segments[s].windows > 1)
+          fail($sformatf("case file: segment %0d describes %0d windows at the fast rate", s, segments[s].windows));
+        segments[s].strobe_add = FAST_ADD;
+        segments[s].strobe_mod = FAST_MOD;
+      end
+    end
+    extra_symbols = segments.size() > 1;
+    set_up(0, 1);
+    for (int segment = 1; segment < segments.size(); segment++)
+      rearm_to(segment);
+
+    // The end sweep must reach both sides of the last read, which comes 7
+    // to 9 cycles before the last sample, and the cycles from 3 before the
+    // last sample on, when idle is already high at the arm.
+    if (test_name == "rearm_end") begin
+      int before_read, after_read, after_idle;
+      before_read = 0;
+      after_read  = 0;
+      after_idle  = 0;
+      foreach (end_offsets[k]) begin
+        if (end_offsets[k] >= -16 && end_offsets[k] <= -10) before_read++;
+        if (end_offsets[k] >= -6 && end_offsets[k] <= -4) after_read++;
+        if (end_offsets[k] >= -3 && end_offsets[k] <= 0) after_idle++;
+      end
+      if (before_read == 0 || after_read == 0 || after_idle == 0)
+        fail($sformatf("end sweep: %0d, %0d and %0d arms 10 to 16, 4 to 6 and 0 to 3 cycles before the last sample",
+                       before_read, after_read, after_idle));
+    end
+    wait_segment(segments.size() - 1);
+    quiesce_reader();
+    final_status();
+  endtask
+
+  function automatic void rearm_summary();
+    int    in_read;
+    string offsets;
+    in_read = 0;
+    for (int r = 0; r < rearms; r++) if (rearm_in_read[r]) in_read++;
+    offsets = "";
+    foreach (end_offsets[k]) offsets = {offsets, $sformatf(" %0d", end_offsets[k])};
+    note($sformatf("%0d re-arms, %0d inside a window read, arm cycle less last sample cycle:%s",
+                   rearms, in_read, offsets));
+    if (samples_in_read_worst >= 0) $display("FIGURE rearm_samples_in_read %0d", samples_in_read_worst);
+  endfunction
+
   // MAIN
   initial begin
     #2;
@@ -1511,7 +2034,7 @@ module fwt_bench #(
         play_case();
         reset_sweep();
       end
-      default: play_case();
+      default: if (rearm_run) play_rearm(); else play_case();
     endcase
 
     note($sformatf("%0d refreshes complete, %0d abandoned, worst %0d refresh cycles and %0d offset cycles",
@@ -1526,6 +2049,7 @@ module fwt_bench #(
       $display("FIGURE refresh_cycles %0d", refresh_worst);
       $display("FIGURE offset_cycles %0d", offset_worst);
     end
+    if (rearm_run) rearm_summary();
     if (errors == 0) $display("BENCH PASS");
     $finish;
   end

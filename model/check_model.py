@@ -17,6 +17,7 @@ from fwt_model import (
     W_SEQUENCE,
     Tracker,
     cordic,
+    guard_length,
     ifft,
     is_last_pilot,
     is_pilot,
@@ -42,6 +43,8 @@ SETTLED_SAMPLES = 3                 # distance from the centred start after pull
 OVERSHOOT_FRACTION = 0.15
 PULLIN_WINDOWS = 80
 ALIAS_WINDOWS = 20
+PLACE_WINDOWS = 20
+PLACE_SETTLED = 4                   # last windows judged for a single path's place
 
 results = []
 
@@ -198,10 +201,10 @@ def ifft_butterfly_order():
 def search_first_maximum():
     mg = np.zeros(TAPS, dtype=np.int64)
     mg[100] = mg[700] = 5
-    # R = 0 and Gt = 96 give q0 = 464, so 700 comes first in scan order
+    # R = 0 gives q0 = 512, so 700 comes first in scan order
     assert search(mg, 0, 96) == (605, 5)
-    # R = 400 gives q0 = 40, inside the first plateau
-    assert search(mg, 400, 96) == (40, 5)
+    # R = 400 gives q0 = 88, inside the first plateau
+    assert search(mg, 400, 96) == (88, 5)
 
 
 @check
@@ -212,7 +215,7 @@ def search_against_direct_sums():
             mg = rng.integers(0, 1 << 32, TAPS) >> rng.integers(0, 32, TAPS)
             mg[rng.integers(0, TAPS, 40)] = mg.max()
             running_start = int(rng.integers(0, 2048))
-            q0 = ((((3 * running_start - gt) % 2048) >> 1) + 512) % TAPS
+            q0 = ((((3 * running_start) % 2048) >> 1) + 512) % TAPS
             order = [(q0 + n) % TAPS for n in range(TAPS)]
             sums = [int(sum(mg[(q + i) % TAPS] for i in range(gt))) for q in order]
             best = max(sums)
@@ -223,23 +226,23 @@ def search_against_direct_sums():
 def loop_arithmetic():
     tracker = Tracker(kp=43, ki=2, limit=64)
     tracker.running_start = 1000
-    step, held = tracker.decide(0, 1 << 20, 96, True)
-    # e = (96 - 3000) mod 2048 = 1192, read as -856; the step clips, so I stays
+    step, held = tracker.decide(0, 1 << 20, True)
+    # e = (0 - 3000) mod 2048 = 1096, read as -952; the step clips, so I stays
     assert (step, held, tracker.integrator) == (-64, False, 0)
     assert tracker.running_start == 936
     tracker = Tracker(kp=43, ki=2, limit=100)
     tracker.integrator = 32760
-    step, _ = tracker.decide(60, 1 << 20, 96, True)
-    # e = 216, I' clips at 32767, u = (9288 + 65534 + 128) >> 8 = 292, L = 64
+    step, _ = tracker.decide(60, 1 << 20, True)
+    # e = 120, I' clips at 32767, u = (5160 + 65534 + 128) >> 8 = 276, L = 64
     assert tracker.integrator == 32760 and step == 64
     tracker = Tracker(kp=43, ki=2, limit=64)
-    tracker.running_start = 40
-    step, _ = tracker.decide(60, 1 << 20, 96, True)
-    # e = 216 - 120 = 96, u = (4128 + 192 + 128) >> 8 = 17, not clipped
+    tracker.running_start = 8
+    step, _ = tracker.decide(60, 1 << 20, True)
+    # e = 120 - 24 = 96, u = (4128 + 192 + 128) >> 8 = 17, not clipped
     assert tracker.integrator == 96 and step == 17
     tracker = Tracker(threshold=5)
-    assert tracker.decide(60, (5 << 10) - 1, 96, True) == (0, True)
-    assert tracker.decide(60, 1 << 20, 96, False) == (0, True)
+    assert tracker.decide(60, (5 << 10) - 1, True) == (0, True)
+    assert tracker.decide(60, 1 << 20, False) == (0, True)
 
 
 # CLOSED LOOP
@@ -300,6 +303,34 @@ def pull_in():
         print(f"  start {offset:+d}: overshoot {overshoot}, {offsets[-1]:+d} after {PULLIN_WINDOWS} windows")
         assert abs(offsets[-1]) <= SETTLED_SAMPLES
         assert overshoot <= OVERSHOOT_FRACTION * abs(offset)
+
+
+def single_path_place(guard, seed):
+    """The path's useful part after each window start, for one path."""
+    rng = np.random.default_rng(seed)
+    gains = list((0.8 + 0.4 * rng.random(8)) * np.exp(2j * math.pi * rng.random(8)))
+    delay = rng.random()
+    offset = guard_length(guard) // 2 + int(rng.integers(-300, 301))
+    first = 1000
+    channel = Channel([Path(delay, gains)], static_start(first, guard), noise=2.0, seed=seed)
+    segment = Segment(channel, guard=guard, wstart=first - offset, windows=PLACE_WINDOWS, strict=False)
+    length = symbol_length(guard)
+    return offset, [first + window.index * length + delay - window.start for window in run_segment(segment).windows]
+
+
+@check
+def single_path_in_guard():
+    # The loop settles a single path within G/8 + 8 samples of G/2 after
+    # the window start, from starts up to 300 samples away.
+    for guard in range(4):
+        middle = guard_length(guard) / 2
+        band = guard_length(guard) / 8 + 8
+        for seed in (3, 4):
+            offset, places = single_path_place(guard, 100 * guard + seed)
+            settled = places[-PLACE_SETTLED:]
+            print(f"  guard {guard}, start {offset - middle:+.0f} from G/2: settled at "
+                  + ", ".join(f"{place:.1f}" for place in settled))
+            assert all(abs(place - middle) <= band for place in settled)
 
 
 @check

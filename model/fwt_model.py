@@ -262,13 +262,13 @@ def merge(profiles, profile_valid):
 
 
 # SEARCH
-def search_origin(running_start, gt):
-    centre = ((3 * running_start - gt) % 2048) >> 1
+def search_origin(running_start):
+    centre = ((3 * running_start) % 2048) >> 1
     return (centre + 512) % TAPS
 
 
 def search(mg, running_start, gt):
-    q0 = search_origin(running_start, gt)
+    q0 = search_origin(running_start)
     window = sum(int(mg[(q0 + i) % TAPS]) for i in range(gt))
     best_q, best_energy = q0, window
     for n in range(1, TAPS):
@@ -289,12 +289,12 @@ class Tracker:
         self.running_start = 0
         self.integrator = 0
 
-    def decide(self, q, energy, gt, profiles_valid):
+    def decide(self, q, energy, profiles_valid):
         """Loop decision after one search. Returns (step, held)."""
         if (energy >> 10) < self.threshold or not profiles_valid:
             return 0, True
 
-        error = to_signed(2 * q + gt - 3 * self.running_start, 11)
+        error = to_signed(2 * q - 3 * self.running_start, 11)
         integrator = sat(self.integrator + error, 16)
         u = (self.kp * error + self.ki * integrator + 128) >> 8
         bound = min(self.limit, 64)
@@ -390,7 +390,7 @@ class Refresher:
         mg = merge(self.profiles, self.profile_valid)
         gt = guard_taps(guard)
         q, energy = search(mg, tracker.running_start, gt)
-        step, held = tracker.decide(q, energy, gt, all(self.profile_valid))
+        step, held = tracker.decide(q, energy, all(self.profile_valid))
         self.count += 1
         return {
             "q": q,

@@ -31,7 +31,6 @@ from fwt_model import (
     N,
     RING_POSITIONS,
     guard_length,
-    guard_taps,
     symbol_length,
     to_signed,
     twiddle_table,
@@ -93,7 +92,7 @@ def centred(seed, guard, first):
     while wstart not in tried and len(tried) < 8:
         channel = make_channel(seed, guard, static_start(first, guard), noise=0.0)
         outcome = run_segment(Segment(channel, guard=guard, wstart=wstart, kp=0, ki=0, windows=4, strict=False))
-        error = to_signed(2 * outcome.refreshes[3]["q"] + guard_taps(guard), 11)
+        error = to_signed(2 * outcome.refreshes[3]["q"], 11)
         tried[wstart] = abs(error)
         if abs(error) <= 2:
             break

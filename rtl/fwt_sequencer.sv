@@ -7,7 +7,6 @@ module fwt_sequencer #(
 
   input  logic               run,
   input  logic               arm,
-  input  logic [1:0]         guard,
   input  logic               sym_done,
   input  logic [3:0]         slot_valid,
 
@@ -48,7 +47,6 @@ module fwt_sequencer #(
   logic   mask_full;
   logic   engines_on;
   logic   merge_on;
-  logic [10:0] guard_taps;
   logic [10:0] centre;
 
   assign trigger = sym_done && run;
@@ -164,8 +162,7 @@ module fwt_sequencer #(
   assign profiles_valid = &ir_valid;
 
   // SEARCH START
-  assign guard_taps = 11'd96 << guard;
-  assign centre = run_start + {run_start[9:0], 1'b0} - guard_taps;
+  assign centre = run_start + {run_start[9:0], 1'b0};
 
   always_ff @(posedge clk) begin
     q0 <= centre[10:1] + 10'd512;

@@ -6,7 +6,6 @@ module fwt_tracker (
   input  logic        run,
   input  logic        arm,
 
-  input  logic [1:0]  guard,
   input  logic [7:0]  kp,
   input  logic [7:0]  ki,
   input  logic [6:0]  step_limit,
@@ -40,7 +39,6 @@ module fwt_tracker (
       gates_open <= 1'b0;
   end
 
-  logic [10:0] guard_taps;
   logic [10:0] error_next;
   logic signed [16:0] integ_sum;
   logic signed [15:0] integ_next;
@@ -70,12 +68,10 @@ module fwt_tracker (
   logic signed [7:0]  step_next;
   logic               clipped;
 
-  assign guard_taps = 11'd96 << guard;
-
   assign step_out = step;
 
   // ERROR AND INTEGRATOR
-  assign error_next = {search_tap, 1'b0} + guard_taps - (run_start + {run_start[9:0], 1'b0});
+  assign error_next = {search_tap, 1'b0} - (run_start + {run_start[9:0], 1'b0});
   assign integ_sum = 17'(signed'(integ)) + 17'(signed'(error_next));
   assign integ_next = (integ_sum > 17'sd32767) ? 16'sh7fff : (integ_sum < -17'sd32768) ? 16'sh8000 : integ_sum[15:0];
 

@@ -94,9 +94,18 @@ check-held-words:
 	python3 scripts/check_held_words.py
 
 # SIMULATION CHECKS
-.PHONY: four-state random-start
+.PHONY: four-state random-start reset-skew settle
 four-state:
 	SIM="$(FOUR_STATE_SIM)" tests/four_state.sh
+
+# Two copies of the block, whose core resets fall just before and just after
+# the register port's accepting edge, with the port's flops mixed between them.
+reset-skew:
+	SIM="$(FOUR_STATE_SIM)" tests/reset_skew.sh
+
+# The closed-loop run, which sign-off holds as a bench of its own.
+settle:
+	BUILD_DIR=$(BUILD)/settle tests/run_bench.sh settle
 
 random-start:
 	tests/random_start.sh
@@ -177,8 +186,8 @@ check-tm2: $(FINAL)/fwt.gds
 # built first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS="--record" renews runs/signoff.csv, "--release" applies the
 # release bars. Sign-off takes one or the other in a run, never both.
-OWN_CHECKS := check-floorplan check-scan check-route check-clocks check-hold-buffers check-spares check-tm2 \
-    check-held-words scan-shift ir four-state equiv views-check
+OWN_CHECKS := check-floorplan check-scan check-scan-ports check-route check-clocks check-hold-buffers check-spares \
+    check-tm2 check-held-words scan-shift ir four-state reset-skew settle equiv views-check
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
@@ -198,3 +207,23 @@ FAST := fast_1p32V_m40C
 worst-paths:
 	python3 scripts/worst_paths.py $(foreach mode,func shift,$(SIGNOFF_OUT)/timing/$(mode)/$(SLOW)/setup.rpt) \
 	    $(foreach mode,func shift capture,$(SIGNOFF_OUT)/timing/$(mode)/$(FAST)/hold.rpt)
+
+# SCAN PORT CLOCKS
+# The test modes' constraints, written back by the timer on the synthesized
+# netlist, must budget each scan_in against the shift clock of its chain's
+# first flop and each scan_out against that of its last, as the chain
+# description gives them.
+SCAN_PORTS := $(BUILD)/scan_ports
+SCAN_PORTS_CONSTRAINTS ?= constraints
+SCAN_PORTS_CHAINS ?= doc/scan_chains.json
+
+.PHONY: check-scan-ports
+check-scan-ports: $(NETLIST) scripts/scan_ports.tcl scripts/check_scan_ports.py
+	mkdir -p $(SCAN_PORTS)
+	for mode in shift capture; do \
+	    NETLIST=$(NETLIST) OUT=$(SCAN_PORTS) CONSTRAINTS=$(SCAN_PORTS_CONSTRAINTS) MODE=$$mode \
+	        sta -no_init -no_splash -exit scripts/scan_ports.tcl > $(SCAN_PORTS)/$$mode.log 2>&1 \
+	        || { tail -20 $(SCAN_PORTS)/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/check_scan_ports.py --chains $(SCAN_PORTS_CHAINS) \
+	    --sdc $(SCAN_PORTS)/fwt_shift.sdc $(SCAN_PORTS)/fwt_capture.sdc

@@ -58,8 +58,8 @@ budget_outputs core_clk 4.5 [get_ports {scan_out[*]}]
 
 # CORE RESET
 # core_rst_n asserts asynchronously and has no budget at the port. It is
-# bounded to one core_clk period from the pin to the reset synchronizers
-# and to the register port's view of the core's reset.
+# bounded to one core_clk period from the pin to the core's reset
+# synchronizer and to the register port's synchronizer of its level.
 set_max_delay 9.009 -ignore_clock_latency -from [get_ports core_rst_n]
 # The release is synchronized on each side, so there is no hold relation
 set_false_path -hold -from [get_ports core_rst_n]

@@ -67,12 +67,13 @@ module fwt #(
     .rst_n     (reg_rst_sync_n)
   );
 
-  // the core's reset as the register port sees it
-  fwt_reset_sync u_core_state (
-    .clk       (clk_reg),
-    .rst_in_n  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (core_ready)
+  // The core's reset reaches the register port as a synchronized level, in
+  // both directions, so that every flop there sees it at the same edge.
+  fwt_sync u_core_state (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_sync_n),
+    .d     (core_rst_n),
+    .q     (core_ready)
   );
 
   // REGISTERS

@@ -2,7 +2,7 @@
 module fwt_reg_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_ready,   // core out of reset, seen on this clock
+  input  logic        core_ready,   // core out of reset, synchronized to this clock
 
   // host
   input  logic        reg_req,
@@ -27,6 +27,7 @@ module fwt_reg_port (
   logic acknowledge_seen;
   logic accept;
   logic finish;
+  logic settled;
 
   fwt_sync #(
     .RESET_VALUE (1'b1)
@@ -38,9 +39,12 @@ module fwt_reg_port (
   );
 
   // The host holds the request until it sees the acknowledge, so a request
-  // that falls ends the transfer whatever the acknowledge shows.
-  assign accept = reg_req && !request && !acknowledge_seen && core_ready;
-  assign finish = request && !reg_req;
+  // that falls ends the transfer whatever the acknowledge shows. A transfer
+  // that the core acknowledged before the port sees its reset is complete,
+  // so the request falls and the core does not perform it again.
+  assign accept = reg_req && !request && !reg_ack && !acknowledge_seen && core_ready;
+  assign finish = (request || reg_ack) && !reg_req;
+  assign settled = reg_ack && !core_ready;
 
   // HELD REQUEST
   always_ff @(posedge clk) begin
@@ -54,27 +58,24 @@ module fwt_reg_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       request <= 1'b0;
-    else if (finish)
+    else if (finish || settled)
       request <= 1'b0;
     else if (accept)
       request <= 1'b1;
   end
 
   // ACKNOWLEDGE TO THE HOST
-  // A core reset takes the acknowledge back at once. The core repeats the
-  // access after its reset, and the acknowledge comes again from that.
-  logic host_rst_n;
-
-  assign host_rst_n = rst_n && core_ready;
-
-  always_ff @(posedge clk or negedge host_rst_n) begin
-    if (!host_rst_n) begin
+  // Once the port sees a core reset it raises no acknowledge until the reset
+  // has ended, so a request still pending is acknowledged only after the core
+  // has performed it on its reset registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       reg_ack   <= 1'b0;
       reg_rdata <= 32'd0;
     end else if (finish) begin
       reg_ack   <= 1'b0;
       reg_rdata <= 32'd0;
-    end else if (request && acknowledge_seen && !reg_ack) begin
+    end else if (request && acknowledge_seen && !reg_ack && core_ready) begin
       reg_ack   <= 1'b1;
       reg_rdata <= request_write ? 32'd0 : read_data;
     end

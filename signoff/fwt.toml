@@ -97,13 +97,20 @@ to = ["u_reg_port.reg_rdata"]
 reason = "held read data, taken by the register port on the synchronized acknowledge"
 
 # In the test modes the synchronizers are bypassed and core_rst_n is timed
-# against scan_clk[3], so the reset entry holds in func alone.
+# against scan_clk[3], so both core reset entries hold in func alone.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.first", "u_core_reset.second", "u_core_state.first", "u_core_state.second"]
+to = ["u_core_reset.first", "u_core_reset.second"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through the core's synchronizer and the register port's view of it"
+reason = "core reset, asserted asynchronously and released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_core_state.first"]
+modes = ["func"]
+reason = "the core reset's level into the register port, synchronized on reg_clk in both directions, so that its assertion reaches every register port flop at the same edge"
 
 
 # HAND-OFF VIEWS

@@ -457,8 +457,8 @@ folder = Path(sys.argv[2])
 
 # reset taken off one register of a control output each
 mutants = {
-    "reg_ack": ("rtl/fwt_reg_port.sv", "    if (!host_rst_n) begin\n      reg_ack   <= 1'b0;\n",
-                "    if (!host_rst_n) begin\n"),
+    "reg_ack": ("rtl/fwt_reg_port.sv", "    if (!rst_n) begin\n      reg_ack   <= 1'b0;\n",
+                "    if (!rst_n) begin\n"),
     "win_valid": ("rtl/fwt_window_ctrl.sv", "      first_delay <= 3'd0;\n      win_valid   <= 1'b0;\n",
                   "      first_delay <= 3'd0;\n"),
 }

@@ -39,7 +39,8 @@ set_load 0.020 [all_outputs]
 # bus, the windows and the status ports stay with the window controller in
 # group 0. The register port, the reset synchronizers and the register file
 # run in group 3, and core_rst_n, which reaches every group in capture, is
-# timed there too. Chain c starts and ends in group c / 4.
+# timed there too. Each scan_in is timed in the group of its chain's first
+# flop and each scan_out in that of its last.
 source /opt/signoff/sdc.tcl
 
 proc budget_ports {clock ports} {
@@ -64,8 +65,17 @@ for {set branch 0} {$branch < 8} {incr branch} {
     }
     dict lappend groups [expr {$branch % 4}] {*}$bits
 }
-for {set chain 0} {$chain < 16} {incr chain} {
-    dict lappend groups [expr {$chain / 4}] "scan_in\[$chain\]" "scan_out\[$chain\]"
+# first and last group of each chain, as doc/scan_chains.json gives them
+set chain_ends {
+     0 {0 0}   1 {0 0}   2 {0 0}   3 {0 0}
+     4 {0 1}   5 {1 1}   6 {1 1}   7 {1 1}
+     8 {1 2}   9 {2 2}  10 {2 2}  11 {2 2}
+    12 {2 3}  13 {3 3}  14 {3 3}  15 {3 3}
+}
+dict for {chain ends} $chain_ends {
+    lassign $ends first last
+    dict lappend groups $first "scan_in\[$chain\]"
+    dict lappend groups $last "scan_out\[$chain\]"
 }
 dict lappend groups 0 core_clk smp_valid fft_in* fft_out* win_*
 dict lappend groups 3 core_rst_n reg_* scan_mode scan_en

@@ -48,6 +48,9 @@ proc register_arrivals {} {
 
 set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
 set arrivals [register_arrivals]
+
+set touched {}
+
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set floor [expr {$latest - 0.27}]
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
@@ -176,7 +179,6 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     if {[dict exists $leaves $name]} { dict lappend leaf_pins $name $pin }
 }
 
-set touched {}
 set table [open $reports/leaves.txt w]
 dict for {leaf net} $leaves {
     set driver ""
@@ -265,13 +267,148 @@ dict for {name branch} $branches {
 }
 puts "eco: $weakened branch buffers made weaker"
 
+# DELAY CELLS
+# A leaf that is still early on its smallest buffer, at the slew target,
+# and below a branch that could not be weakened takes a one-size buffer in
+# front of its own. The buffer takes the place of the nearest decap cell
+# of the same width, so no cell moves. At most three are stacked. The new
+# wires have no extracted parasitics yet, so each leaf is taken 30 ps past
+# its floor.
+set decaps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_decap_4"} { lappend decaps $inst }
+}
+
+proc nearest_decap {x y} {
+    set best ""
+    set nearest 0
+    foreach decap $::decaps {
+        lassign [$decap getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $nearest} {
+            set best $decap
+            set nearest $distance
+        }
+    }
+    return [list $best $nearest]
+}
+
+# a buf_1 in front of a clock buffer, in the nearest decap cell's place
+proc insert_delay {buffer} {
+    global decaps delays touched block
+    lassign [$buffer getLocation] x y
+    lassign [nearest_decap $x $y] decap distance
+    if {$decap eq "" || $distance > 40000} {
+        puts "eco: no decap cell near [$buffer getName] for a delay"
+        return ""
+    }
+    set decaps [lsearch -all -inline -not -exact $decaps $decap]
+    lassign [$decap getLocation] dx dy
+    set orient [$decap getOrient]
+    odb::dbInst_destroy $decap
+    set name leaf_delay$delays
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+    $delay setOrient $orient
+    $delay setLocation $dx $dy
+    $delay setPlacementStatus FIRM
+    set input [$buffer findITerm A]
+    set parent [$input getNet]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set kept [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    $input disconnect
+    $input connect $net
+    $buffer setDoNotTouch $kept
+    [$delay findITerm A] connect $parent
+    [$delay findITerm X] connect $net
+    lappend touched $parent $net
+    incr delays
+    return $delay
+}
+
+set delays 0
+set arrivals [register_arrivals]
+set early_leaves {}
+dict for {name arrival} $arrivals {
+    if {$arrival >= [pin_floor [get_pins $name]]} continue
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    dict set early_leaves [$net getName] $net
+}
+set early_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [[[sta::sta_to_db_pin $pin] getNet] getName]
+    if {[dict exists $early_leaves $name]} { dict lappend early_pins $name $pin }
+}
+dict for {leaf_name leaf} $early_leaves {
+    set pins [dict get $early_pins $leaf_name]
+    set leaf_driver [driver_of $leaf]
+    if {$leaf_driver eq "" || ![string match sg13g2_buf_* [[$leaf_driver getMaster] getName]]} continue
+    foreach step {1 2 3} {
+        if {[floor_margin $pins] >= 0.03} break
+        set delay [insert_delay $leaf_driver]
+        if {$delay eq ""} break
+        set leaf_driver $delay
+        puts [format "eco: %s in front of %s, earliest margin %.3f" [$delay getName] $leaf_name [floor_margin $pins]]
+    }
+}
+puts "eco: $delays delay buffers in front of early leaves"
+
+# SRAM CLOCKS
+# Each SRAM takes its clock 0.6 to 1.1 ns ahead of the registers' mean at
+# slow. One that routing left further ahead has its own two feed buffers
+# made weaker, one size at a time, and then delays in front of them, until
+# it lies within 1.05 ns.
+set arrivals [register_arrivals]
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [get_property $pin instance]
+    if {![string match RM_IHPSG13_* [get_property $inst ref_name]]} continue
+    set feeds {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach level {1 2} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match sram_clock* [$driver getName]]} break
+        lappend feeds $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    foreach feed $feeds {
+        # the tree step keeps these buffers from repair
+        $feed setDoNotTouch 0
+        while {$mean - [late_arrival $pin] > 1.05 && [dict exists $smaller [[$feed getMaster] getName]]} {
+            set size [[$feed getMaster] getName]
+            $feed swapMaster [[ord::get_db] findMaster [dict get $smaller $size]]
+            if {[slow_slew $pin] > $max_slew || $mean - [late_arrival $pin] < 0.65} {
+                $feed swapMaster [[ord::get_db] findMaster $size]
+                break
+            }
+            lappend touched [[$feed findITerm X] getNet] [[$feed findITerm A] getNet]
+        }
+        $feed setDoNotTouch 1
+    }
+    set far [lindex $feeds end]
+    foreach step {1 2} {
+        if {$far eq "" || $mean - [late_arrival $pin] <= 1.05} break
+        set delay [insert_delay $far]
+        if {$delay eq ""} break
+        if {$mean - [late_arrival $pin] < 0.65} {
+            error "eco: a delay puts [get_full_name $inst] under 0.65 ns ahead of the mean"
+        }
+        set far $delay
+    }
+    puts [format "eco: %s clocked %.3f ns ahead of the mean" [get_full_name $inst] [expr {$mean - [late_arrival $pin]}]]
+}
+
 # ROUTES
 # The changed buffers' pins moved, so their nets are routed again.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source flow/layers.tcl
 global_route -start_incremental
 foreach net [lsort -unique [concat $touched $relinked]] {
-    odb::dbWire_destroy [$net getWire]
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+    }
 }
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \

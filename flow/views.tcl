@@ -92,8 +92,9 @@ write_timing_model -corner $view -library_name fwt_$view $model_file
 # synchronizer's latency off its setup arc, which let the reset arrive up
 # to 2.3 ns late at slow. Each setup table of the pin is therefore written
 # again from flat timing, as the latest arrival at the clock's synchronizers
-# plus their recovery time at every pin transition of the table, rounded
-# up. The clock pin's transition moves neither, so every row is the same.
+# plus their recovery time (the core's reset synchronizer) or setup time
+# (the register port's synchronizer of the reset's level) at every pin
+# transition of the table, rounded up. The clock pin's transition moves neither, so every row is the same.
 set reset core_rst_n
 set stream [open $model_file]
 set model [read $stream]

@@ -32,6 +32,7 @@ RULES = [
     ("shift clock", r"shift_clock\d+", BUFFER_CELL),
     ("test clock delay", r"test_clock_delay\d+", BUFFER_CELL),
     ("port clock delay", r"port_clock_delay\d+", BUFFER_CELL),
+    ("leaf clock delay", r"leaf_delay\d+", BUFFER_CELL),
     ("clock mux", r"(.+\.)?u_\w*clock_mux\.\w+", r"sg13g2_mux2_\d+"),
     ("flop", DESIGN_NAME, r"sg13g2_s?df\w*_\d+"),
     ("latch", DESIGN_NAME, r"sg13g2_dl[hl]\w*_\d+"),
@@ -45,10 +46,11 @@ BUFFER = re.compile(BUFFER_CELL)
 
 KIND_ORDER = ["flop", "latch", "clock gate", "clock mux", "clock tree", "clock tree leaf",
               "clock stage", "SRAM clock", "shift clock", "test clock delay", "port clock delay",
-              "logic", "repair buffer", "repair remap", "hold buffer", "spare", "SRAM", "tie",
+              "leaf clock delay", "logic", "repair buffer", "repair remap", "hold buffer", "spare", "SRAM", "tie",
               "fill, decap, antenna"]
 CLOCK_KINDS = {"clock gate", "clock mux", "clock tree", "clock tree leaf", "clock stage",
-               "SRAM clock", "shift clock", "test clock delay", "port clock delay"}
+               "SRAM clock", "shift clock", "test clock delay", "port clock delay",
+               "leaf clock delay"}
 BUFFERED_CLOCK_KINDS = CLOCK_KINDS - {"clock gate", "clock mux"}
 
 # UNITS

@@ -10,17 +10,20 @@ What the block needs from its neighbours
 ----------------------------------------
 
 * The resamplers deliver a sample of all eight branches with one
-  ``smp_valid``, at 64/7 Msps, with valids at least three cycles apart.
+  ``smp_valid``, at 64/7 Msps, with valids at least three cycles apart
+  and at most 2,047 valids in any 22,500 ``core_clk`` cycles.
 * The FFT array returns the carriers of each window in increasing
   order, at most one a cycle, and the windows in the order in which they
   left. It returns the first carrier of a symbol within 20,000 cycles
-  of the last sample of its window. The phase field carries the
+  of the cycle in which the last sample of its window leaves on
+  ``win_data``. The phase field carries the
   symbol's scattered-pilot phase (l mod 4).
 * The receiver's acquisition writes the first window start (WSTART)
-  relative to the first sample after the arm, and must place it within
-  341 samples of the true symbol timing. A start 683 samples off gives
-  a profile that the loop cannot tell from the right one, and it will
-  stay there.
+  relative to the first sample after the arm, and must place it so that
+  the first path's useful part starts within 341 samples of G/2 after
+  it, where the loop settles a single path. A start 683 samples off
+  gives a profile that the loop cannot tell from the right one, and it
+  will stay there.
 * The host writes the twiddle table (256 words) while ``RUN`` is 0,
   after power-up and after every core reset, before the arm. A guard
   change is a new arm: clear ``RUN``, write GUARD and WSTART, set ``RUN``.
@@ -196,15 +199,20 @@ Resets
 
 Both resets are active low, asserted asynchronously and released
 through a synchronizer in their own domain. Each must be held low for
-at least four ``reg_clk`` periods (148.2 ns, 17 ``core_clk`` periods), so
-that the handshake is idle on both sides when either ends.
+at least four ``reg_clk`` periods and at least 17 ``core_clk`` periods
+(148.2 ns at the rated clocks), which
+outlasts the other side's synchronizer and the access it may be
+completing.
 
 * ``core_rst_n`` alone resets the core: ``RUN`` goes to 0, no window,
   refresh or pilot capture runs, and the memories count as unwritten.
-  The window outputs are 0 while it is low. The register port accepts no
-  request while the core is in reset and for two ``reg_clk`` cycles
-  after. A request pending at the reset is performed once the core is
-  out of reset. The host must then reload the twiddle table and arm
+  The window outputs are 0 while it is low. The register port sees the
+  reset through a two-flop synchronizer: it accepts no request and
+  raises no ``reg_ack`` from the third ``reg_clk`` edge after
+  ``core_rst_n`` falls to the second after it rises. A transfer
+  acknowledged before that edge was performed before the reset; a
+  request still pending then is performed once the core is out of
+  reset. The host must then reload the twiddle table and arm
   again.
 * ``reg_rst_n`` alone lowers ``reg_ack`` and the register side's request.
   The core keeps running. A transfer in flight may or may not take
@@ -217,7 +225,8 @@ FFT array
 The FFT array must return the carriers of each window in increasing
 order, at most one a cycle, and the windows in the order in which they
 left, with the first carrier of a symbol within 20,000 ``core_clk``
-cycles of the last sample of its window. A symbol whose first pilot
+cycles of the cycle in which the last sample of its window leaves on
+``win_data``. A symbol whose first pilot
 finds no window start queued is discarded whole, which is what happens
 to symbols still in the array after a core reset. ``fft_out`` is
 ``fft_in`` two cycles later, through two register stages in the block.

@@ -43,22 +43,35 @@ Samples and windows
 
 A sample of all eight branches is accepted in each cycle in which
 ``smp_valid`` is high, ``RUN`` is 1 and the core is out of reset. The
-specified rate is 64/7 Msps, about one valid in 12.14 cycles; valids
-must be at least three cycles apart. Samples are numbered from 0, the
-first accepted after the arm.
+specified rate is 64/7 Msps, about one valid in 12.14 cycles. Valids
+must be at least three cycles apart, and at most 2,047 may come in any
+22,500 cycles (the specified rate gives 1,853), so spacings of three
+cycles are allowed in bursts. The limit keeps the start of window 0
+after the last symbol that the FFT array returns for the arm before,
+and at most four windows waiting for their symbols (see :doc:`plan`,
+Start-up). Samples are numbered from 0, the first accepted after the
+arm.
 
 A window is 2048 samples of every branch, in 2048 consecutive cycles
 with ``win_valid`` high, ``win_first`` high on the first, and the
 samples in the order in which they arrived. ``win_valid`` is low
 between windows and ``win_data`` is then 0. Window l starts at sample
 A_l as given in :doc:`plan` (Window controller), and window 0 at
-``WSTART``. The first sample of a window leaves the block a fixed
-latency after the window begins, and a window begins at most a few
-cycles after its last sample is written, so it leaves well before the
-ring reuses any of its positions.
+``WSTART``. ``win_first`` comes exactly 21 cycles after the cycle in
+which the sample that completes the window's last ring word is on
+``smp_data`` (the ring is written three samples at a time, so a window
+can wait for up to two later samples). A window whose start a negative
+step moves onto samples already written begins at that step's commit
+instead, and its ``win_first`` comes 15 cycles after the ``win_update``.
+Either way a window leaves well before the ring reuses any of its
+positions.
 
 ``win_refresh`` is high from the first load access of a refresh to its
-last profile read. ``win_update`` is high for one cycle for each refresh
+last profile read. When no refresh runs, it rises exactly 32 cycles
+after the cycle in which a symbol's last scattered pilot is on
+``fft_in``. A trigger held during a refresh starts its refresh, and
+``win_refresh`` rises, exactly 2 cycles after that refresh's
+``win_update``. ``win_update`` is high for one cycle for each refresh
 that completes, when its step (zero while the loop holds) is added to
 the pending step. These two ports give the throughput figures:
 
@@ -86,7 +99,8 @@ bits         field     meaning
 The FFT array returns each symbol's carriers in increasing order, at
 most one a cycle, and symbols in the order in which their windows
 left. It returns the first carrier of a symbol within 20,000 cycles of
-the last sample of its window. Every field passes to ``fft_out`` two
+the cycle in which the last sample of its window leaves on ``win_data``.
+Every field passes to ``fft_out`` two
 cycles later unchanged, with ``fft_out[205]`` held low while the core
 is in reset.
 
@@ -108,10 +122,12 @@ address name         access fields                                              
 0x06    TW_ADDR      RW     [7:0] next twiddle word                                    0
 0x07    TW_DATA      W      [31:16] cosine, [15:0] sine; writes TW[TW_ADDR] and        \-
                             increments TW_ADDR; ignored while RUN is 1; reads 0
-0x08    STATUS       R/W    [0] RUN as in effect, [1] a window has begun,              0
-                            [5:2] slot flags, [6] all profiles valid, [7] refresh
-                            running, [8] last decision held, [9] OVERRUN,
-                            [10] TW_ERROR. A write of any value clears 9 and 10.
+0x08    STATUS       R/W    [0] RUN as in effect, [1] a window has begun since the     0
+                            arm, [5:2] slot flags, [6] all profiles valid, [7]
+                            refresh running, as ``win_refresh`` one cycle earlier,
+                            [8] last decision held, [9] OVERRUN, [10] TW_ERROR.
+                            A write of any value clears 9 and 10. The arm leaves
+                            them.
 0x09    PEAK         R      [9:0] q*, [31:16] refreshes completed since the arm        0
 0x0A    ENERGY       R      [31:0] E* >> 10                                            0
 0x0B    STEP         R      [7:0] last step, signed; [26:16] running start R           0
@@ -128,6 +144,8 @@ cycle in which ``win_update`` is high.
 Clearing ``RUN`` stops sample acceptance, pilot capture and new windows
 at once. A window being read is finished. A refresh in progress is
 abandoned, ``win_refresh`` falls and no ``win_update`` follows.
+Whether a refresh whose ``win_refresh`` has already fallen still gives
+its ``win_update`` is free.
 
 A window being read is also finished when ``RUN`` is set again before
 it ends. Samples that arrive until its end are counted from 0 but not
@@ -146,28 +164,36 @@ holds all four until it sees ``reg_ack``. The block performs the access
 in the core domain and raises ``reg_ack``, with ``reg_rdata`` valid for a
 read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``
 before it accepts the next request. ``reg_rdata`` is 0 while
-``reg_ack`` is low. A transfer takes about eight ``reg_clk`` cycles.
+``reg_ack`` is low. At the rated clocks ``reg_ack`` rises 3 to 5
+``reg_clk`` cycles after the first edge at which ``reg_req`` is high (3
+once the previous transfer ended at least 3 cycles before), and at most
+7 for a request raised as a reset ends.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released through a
 synchronizer in their own domain. Each must be held low for at least
-four ``reg_clk`` periods, 148.2 ns, which is 17 ``core_clk`` periods. That
-outlasts the other side's two-flop synchronizer and the access it may
-be completing, so the handshake is idle on both sides when either
-reset ends.
+four ``reg_clk`` periods and at least 17 ``core_clk`` periods (148.2 ns at
+the rated clocks). That outlasts the other side's two-flop synchronizer
+and the access it may be completing.
 
 ``core_rst_n`` alone resets every core register to the values above, so
 ``RUN`` is 0, no window, refresh or pilot capture runs, and the memory
 contents count as unwritten. ``win_valid``, ``win_first``,
 ``win_refresh``, ``win_update`` and ``fft_out[205]`` are 0 while it is
-asserted. The register port accepts no new request while the core is in
-reset, and for two ``reg_clk`` cycles after, as its view of the core's
-reset is synchronized. A request that is pending when the core reset
-asserts is performed once the core is out of reset, and then
-acknowledged. If the core had already performed it, it is performed a
-second time, on the reset registers.
+asserted. The register port sees the core's reset through a two-flop
+synchronizer on ``reg_clk``, in both directions, and changes ``reg_ack``
+and ``reg_rdata`` only at ``reg_clk`` edges. It may still accept a request
+and raise ``reg_ack`` at the first and second edges after ``core_rst_n``
+falls. From the third edge after the fall to the second edge after
+``core_rst_n`` rises, it accepts no request and raises no ``reg_ack``. A
+transfer acknowledged before the third edge was performed before the
+reset asserted, and its ``reg_ack`` stays high until the host lowers
+``reg_req``. A request that is pending at the third edge is performed
+once the core is out of reset, and then acknowledged. If the core had
+already performed it, it is performed a second time, on the reset
+registers.
 
 ``reg_rst_n`` alone lowers ``reg_ack`` and the request held on the
 register side. The core keeps running with its registers unchanged. A

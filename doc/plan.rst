@@ -169,7 +169,7 @@ giving 13-bit values I0 and Q0. The pilot boost of 4/3 is not removed.
 
 Rotation. The window of symbol l started R_l samples (modulo 2048)
 after the common axis. Carrier k sits k - 852 spacings from the centre
-of the band, so that start turned it by -2 pi (k - 852) R_l / 2048. The
+of the band, so that start turned it by +2 pi (k - 852) R_l / 2048. The
 pilot tap turns it back by the angle index
 
     a = ((852 - k) x R_l) mod 2048,  angle 2 pi a / 2048.
@@ -201,6 +201,8 @@ is popped when the symbol ends. A symbol whose first pilot arrives
 while the queue is empty is discarded whole: none of its pilots are
 stored and it starts no refresh. This drops the symbols that the FFT
 array still returns after an arm or a core reset (see `Start-up`_).
+After an arm, the rest of a symbol cut by clearing RUN counts as a new
+symbol, which finds the queue empty and is dropped.
 
 When the pilot tap has written the last pilot of a symbol into all
 eight buffers it sets the valid flag of slot l mod 4 and signals the
@@ -242,7 +244,7 @@ twiddle broadcast. Stage s (0-9), butterfly j (0-511):
 * span h = 2^s, a = ((j >> s) << (s + 1)) | (j mod h), b = a + h
 * twiddle index t = (j mod h) << (9 - s), W = cos + j sin of 2 pi t / 1024
 * for t < 256, (C, S) = TW[t]; for t >= 256, (C, S) = (-S', C') with
-  (C', S') = TW[t - 256]
+  (C', S') = TW[t - 256] (-S' exact, so a sine of -32768 gives +32768)
 * B x W with 16-bit products, each of I and Q rounded as
   (sum + 2^14) >>> 15
 * A' = (A + BW + 1) >>> 1 and B' = (A - BW + 1) >>> 1, each part
@@ -310,8 +312,8 @@ operation.
 Search
 ------
 
-Let c = ((3R - Gt) mod 2048) >> 1, the tap at which the loop's error
-is zero, and q0 = (c + 512) mod 1024, the tap opposite it. The search
+Let c = (3R mod 2048) >> 1, the tap at which the loop's error is
+zero, and q0 = (c + 512) mod 1024, the tap opposite it. The search
 scans the positions q = q0 + n (mod 1024) for n = 0 to 1023, in that
 order, so that a plateau near the current start is never split by the
 scan's start.
@@ -337,8 +339,9 @@ After each search:
 1. Hold when E* >> 10 < THRESHOLD, or when any IR profile is not
    valid. Then the step is 0 and I is unchanged.
 2. Otherwise the error, in half taps, is
-   e = (2q* + Gt - 3R) mod 2048, read as 11-bit signed (-1024 to 1023).
-   e = 0 puts the Gt-tap window of most energy centred on the guard.
+   e = (2q* - 3R) mod 2048, read as 11-bit signed (-1024 to 1023).
+   e = 0 puts the Gt-tap window of most energy on the guard, from the
+   window start to G samples after it.
 3. I' = I + e, clipped to 16-bit signed.
 4. u = (KP x e + KI x I' + 128) >>> 8, with KP and KI unsigned 8-bit.
 5. step = u clipped to -L to L, where L = min(STEP_LIMIT, 64).
@@ -348,13 +351,22 @@ After each search:
 7. R' = (R + step) mod 2048, and the step is added to the pending step.
 
 One half tap is one third of a sample, so KP = 43 gives a step of about
-half the error. The error is defined modulo 2048 half taps, that is
-modulo 682.7 samples, so the loop pulls in from starts within 341
-samples of the true one. A start 683 samples away gives a profile that
-is aligned but for one half tap, with about half the energy, and the
-loop cannot tell it apart. The first start is therefore written by the
-receiver's acquisition, which :doc:`integration` requires to be
-accurate to 341 samples.
+half the error. The 569 pilots fill only part of the 1024 taps, so a
+single path has a main lobe and side lobes, and the Gt-tap sum is
+largest with the path near the middle of the window. A single path
+therefore settles with its useful part about G/2 samples after the
+window start, within G/8 + 8 samples of G/2 (16, 24, 40 and 72 samples
+for the four guards). The long guards allow the widest band because
+their sums are nearly flat around the maximum.
+
+The error is defined modulo 2048 half taps, that is modulo 682.7
+samples, so the loop pulls in from starts that put the path within 341
+samples of that point, from G/2 - 341 to G/2 + 341 samples after the
+window start. A start 683 samples away gives a profile that is aligned
+but for one half tap, with about half the energy, and the loop cannot
+tell it apart. The first start is therefore written by the receiver's
+acquisition, which :doc:`integration` requires to put the first path's
+useful part within 341 samples of G/2 after window 0's start.
 
 An IR profile is valid once it has been computed from a load at whose
 start all four slot flags were set. With eight engines that is the
@@ -362,11 +374,13 @@ refresh after the fourth symbol (refresh 3, counting from 0 at the
 arm). With four engines, odd refreshes serve branches 4 to 7, so those
 are valid after refresh 3 and branches 0 to 3 one refresh later.
 
-With the error defined as above, the loop centres a single path in the
-guard. For a channel with several paths it places the last path G/2
-samples after the window start, so a delay spread of more than G/2
-puts the earliest paths before the start. This is a known limitation
-of the error rule.
+For a channel with several paths the loop places the G samples that
+hold the most energy on the guard, with their energy centred near G/2
+within the same band, so every path starts inside the guard when the
+spread is at most G - 2(G/8 + 8) samples: 32, 80, 176 and 368. The
+profile repeats every 682.7 samples, so at the 1/4 guard a path more
+than 170.7 samples (682.7 - G) after the one before it can be taken for
+an early path, and the loop may then leave it beyond the guard.
 
 Window controller
 -----------------
@@ -477,10 +491,21 @@ The arm (``RUN`` from 0 to 1) clears the ring position, the sample
 count, the slot and profile flags, R, I, the pending step and the
 start queue. The FFT array may still return symbols that were windowed
 before the arm. It returns the first carrier of a symbol within 20,000
-cycles of the last sample of its window, which :doc:`integration`
-states as a requirement. Window 0 begins at least 2048 samples, or
-24,860 cycles, after the arm, so any such symbol has begun, and is
-discarded, before the queue holds its first entry.
+cycles of the cycle in which the last sample of its window leaves on
+``win_data``, which :doc:`integration` states as a requirement. The last
+window of the old arm leaves at most 2,070 cycles after the arm, since
+it may still be read then (see `Re-arm inside a window`_), so every old
+symbol has begun within 22,070 cycles of the arm. Window 0 begins after
+at least 2048 samples, which the sample rate limit of :doc:`interface`
+(at most 2,047 valids in any 22,500 cycles) puts more than 22,500
+cycles after the arm, and the specified rate 24,860. So any old symbol
+has begun, and is discarded, before the queue holds its first entry.
+
+The same limit keeps the start queue's four entries enough. A symbol
+ends before the next symbol's first carrier, which comes within 22,070
+cycles of that next window's begin. Window l + 4 begins after 3 x Ns
+more samples than window l + 1, which the limit spreads over more than
+67,500 cycles, so symbol l has ended and left the queue by then.
 
 Numbers that follow from the above, for a 1/32 guard: the first
 window begins about 24,900 cycles after the arm, the loop can first
@@ -630,8 +655,11 @@ acknowledge cross as levels through two-flop ``fwt_sync`` stages, and
 the address, write data, write flag and read data are held in
 registers that have no reset and change only when a new transfer
 starts, so they are stable whenever the other side samples them. The
-core's reset state also crosses into the register domain, so that the
-port accepts no transfer while the core is in reset.
+level of ``core_rst_n`` also crosses into the register domain through a
+two-flop ``fwt_sync``, so that the port accepts no transfer while the
+core is in reset. Its assertion reaches the register port's flops only
+through that synchronizer, so every flop there sees it at the same
+``reg_clk`` edge.
 
 Floorplan
 ---------

@@ -65,6 +65,8 @@ $(VIEWS)/fwt_%.sdc: $(FINAL)/fwt.odb flow/views.tcl constraints/fwt_%.sdc constr
 	mkdir -p $(@D)
 	VIEW=$* STAGE_DIR=$(@D) FINAL_DB=$(FINAL)/fwt.odb \
 	    $(PINNED) $(call PNR_RUN,flow/views.tcl) > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
+	sed -i '1s|^# generated-by:.*|# $(GENERATOR)|' $@
+	head -1 $@ | grep -qxF '# $(GENERATOR)'
 
 # READ-BACK AND MODEL TIMING
 # Each view is read by a tool other than its writer, and the Liberty models
@@ -78,6 +80,7 @@ views-check: views scripts/read_views.py scripts/read_views.tcl scripts/read_lef
 	    --work $(VIEW_CHECKS)/read --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --threads $(THREADS)
 	$(PINNED) python3 scripts/model_timing.py --views $(VIEWS) --work $(VIEW_CHECKS)/timing \
 	    --corners $(VIEW_CORNERS) --threads $(THREADS)
+	python3 scripts/check_scan_ports.py --chains doc/scan_chains.json --sdc $(VIEWS)/fwt_shift.sdc $(VIEWS)/fwt_capture.sdc
 
 views-self-test: views
 	VIEWS=$(VIEWS) FLOORPLAN=$(FLOORPLAN) BUILD_DIR=$(VIEW_CHECKS)/self_test THREADS=$(THREADS) \

@@ -116,15 +116,17 @@ for {set end [string first "\{" $model $start]} {$end < [string length $model]} 
     }
 }
 set pin [string range $model $start $end]
-set arc_pattern {timing\(\) \{\s*related_pin : "(\w+)";\s*timing_type : setup_rising;\s*rise_constraint\((\w+)\) \{\s*values\(([^)]*)\);\s*\}\s*\}}
+# A clock whose synchronizer takes the reset as data, not as a clear, has a
+# fall table for the assertion beside the rise table.
+set arc_pattern {timing\(\) \{\s*related_pin : "(\w+)";\s*timing_type : setup_rising;\s*rise_constraint\((\w+)\) \{\s*values\(([^)]*)\);\s*\}(\s*fall_constraint\((\w+)\) \{\s*values\(([^)]*)\);\s*\})?\s*\}}
 set arcs [regexp -all -inline -indices $arc_pattern $pin]
-if {![llength $arcs] || [llength $arcs] != 4 * [regexp -all {timing\(\)} $pin]} {
-    error "views: $reset has arcs other than one rising setup table a clock"
+if {![llength $arcs] || [llength $arcs] != 7 * [regexp -all {timing\(\)} $pin]} {
+    error "views: $reset has arcs other than one rising setup table a clock, with or without a fall table"
 }
 
 # every clock that flat timing reaches has an arc
 set related {}
-foreach {whole clock template values} $arcs {
+foreach {whole clock template values fall fall_template fall_values} $arcs {
     lappend related [string range $pin {*}$clock]
 }
 foreach clock [all_clocks] {
@@ -135,11 +137,8 @@ foreach clock [all_clocks] {
     }
 }
 
-# new tables, last first so that the indices hold
-for {set index [expr {[llength $arcs] - 4}]} {$index >= 0} {incr index -4} {
-    lassign [lrange $arcs $index [expr {$index + 3}]] whole clock template values
-    set clock [string range $pin {*}$clock]
-    set template [string range $pin {*}$template]
+# one table's rows from flat timing, for the reset's rise or fall
+proc flat_rows {reset clock edge template model} {
     if {![regexp "lu_table_template\\($template\\) \\{(\[^\}\]*)\\}" $model -> axes]
             || ![regexp {variable_1 : related_pin_transition;\s*variable_2 : constrained_pin_transition;} $axes]
             || ![regexp {index_1\("([^"]*)"\)} $axes -> clock_transitions]
@@ -148,9 +147,9 @@ for {set index [expr {[llength $arcs] - 4}]} {$index >= 0} {incr index -4} {
     }
     set row {}
     foreach transition [split $transitions ,] {
-        set_input_transition -rise $transition [get_ports $reset]
+        set_input_transition -$edge $transition [get_ports $reset]
         set worst {}
-        foreach path [find_timing_paths -rise_from [get_ports $reset] -to [get_clocks $clock] \
+        foreach path [find_timing_paths -${edge}_from [get_ports $reset] -to [get_clocks $clock] \
                 -path_delay max -group_path_count 100 -endpoint_path_count 1] {
             set need [expr {([$path data_arrival_time] + [$path margin]) * 1e9}]
             if {$worst eq {} || $need > $worst} {
@@ -158,12 +157,23 @@ for {set index [expr {[llength $arcs] - 4}]} {$index >= 0} {incr index -4} {
             }
         }
         if {$worst eq {}} {
-            error "views: no path from $reset to $clock"
+            error "views: no path from the $edge of $reset to $clock"
         }
         lappend row [format %.5f [expr {ceil($worst * 1e5) / 1e5}]]
     }
-    set rows [lrepeat [llength [split $clock_transitions ,]] "\"[join $row ,]\""]
-    puts "views: $reset setup to $clock, from flat timing: [lindex $row 0] to [lindex $row end] ns"
+    puts "views: $reset $edge setup to $clock, from flat timing: [lindex $row 0] to [lindex $row end] ns"
+    lrepeat [llength [split $clock_transitions ,]] "\"[join $row ,]\""
+}
+
+# new tables, last first so that the indices hold
+for {set index [expr {[llength $arcs] - 7}]} {$index >= 0} {incr index -7} {
+    lassign [lrange $arcs $index [expr {$index + 6}]] whole clock template values fall fall_template fall_values
+    set clock [string range $pin {*}$clock]
+    if {[lindex $fall 0] >= 0} {
+        set rows [flat_rows $reset $clock fall [string range $pin {*}$fall_template] $model]
+        set pin [string replace $pin {*}$fall_values [join $rows ",\\\n "]]
+    }
+    set rows [flat_rows $reset $clock rise [string range $pin {*}$template] $model]
     set pin [string replace $pin {*}$values [join $rows ",\\\n "]]
 }
 set model [string replace $model $start $end $pin]

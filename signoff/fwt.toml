@@ -132,6 +132,18 @@ built = "$build/views/fwt_typ.lib"
 committed = "views/fwt_fast.lib"
 built = "$build/views/fwt_fast.lib"
 
+[[rebuilt]]
+committed = "views/fwt_func.sdc"
+built = "$build/views/fwt_func.sdc"
+
+[[rebuilt]]
+committed = "views/fwt_shift.sdc"
+built = "$build/views/fwt_shift.sdc"
+
+[[rebuilt]]
+committed = "views/fwt_capture.sdc"
+built = "$build/views/fwt_capture.sdc"
+
 # FAULTS
 # One deliberate bug for each serious case of the design review that a
 # bench run covers, named by the review case.

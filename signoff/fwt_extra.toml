@@ -134,9 +134,26 @@ built = "$build/views/fwt_typ.lib"
 committed = "views/fwt_fast.lib"
 built = "$build/views/fwt_fast.lib"
 
+[[rebuilt]]
+committed = "views/fwt_func.sdc"
+built = "$build/views/fwt_func.sdc"
+
+[[rebuilt]]
+committed = "views/fwt_shift.sdc"
+built = "$build/views/fwt_shift.sdc"
+
+[[rebuilt]]
+committed = "views/fwt_capture.sdc"
+built = "$build/views/fwt_capture.sdc"
+
 # FAULTS
 # One deliberate bug for each serious case of the design review that a
 # bench run covers, named by the review case.
+# D1: a re-arm inside a window writes the ring at once
+[[fault]]
+patch = "tests/faults/d1_rearm_writes_ring.patch"
+fails = "bench"
+
 # R1: pilot slots rotated by the last start issued, not their own symbol's
 [[fault]]
 patch = "tests/faults/r1_rotation_last_start.patch"

@@ -184,16 +184,16 @@ contents count as unwritten. ``win_valid``, ``win_first``,
 ``win_refresh``, ``win_update`` and ``fft_out[205]`` are 0 while it is
 asserted. The register port sees the core's reset through a two-flop
 synchronizer on ``reg_clk``, in both directions, and changes ``reg_ack``
-and ``reg_rdata`` only at ``reg_clk`` edges. It may still accept a request
-and raise ``reg_ack`` at the first and second edges after ``core_rst_n``
-falls. From the third edge after the fall to the second edge after
-``core_rst_n`` rises, it accepts no request and raises no ``reg_ack``. A
-transfer acknowledged before the third edge was performed before the
-reset asserted, and its ``reg_ack`` stays high until the host lowers
-``reg_req``. A request that is pending at the third edge is performed
-once the core is out of reset, and then acknowledged. If the core had
-already performed it, it is performed a second time, on the reset
-registers.
+and ``reg_rdata`` only at rising ``reg_clk`` edges (``reg_rst_n`` aside).
+It may still accept a request and raise ``reg_ack`` at the first and
+second rising edges after ``core_rst_n`` falls. From the third edge
+after the fall to the second edge after ``core_rst_n`` rises, it accepts
+no request and raises no ``reg_ack``. A transfer acknowledged before the
+third edge was performed before the reset asserted, is not performed
+again, and its ``reg_ack`` stays high until the host lowers ``reg_req``.
+A request not yet acknowledged at the third edge is performed once the
+core is out of reset, and then acknowledged. If the core had already
+performed it, it is performed a second time, on the reset registers.
 
 ``reg_rst_n`` alone lowers ``reg_ack`` and the request held on the
 register side. The core keeps running with its registers unchanged. A

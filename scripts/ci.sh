@@ -49,74 +49,51 @@ run_step() {
 run_step model "" python3 model/check_model.py
 run_step cases "" bash -c 'python3 model/gen_cases.py && python3 model/gen_cases.py --engines 4 && git diff --exit-code --stat tests/cases'
 
-# BENCH OF 1.2
-# The 1.2 RTL and bench are frozen; their mutant draw stands from the 1.2
-# release and is not run again here.
-run_step bench "" signoff run signoff/fwt.toml -j 8 --only lock,design,bench,coverage --out "$out/signoff"
+# BENCH
+run_step bench "" signoff run signoff/fwt.toml -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff"
 run_step engines4 "" env BUILD_DIR="$out/engines4" tests/run_bench.sh engines4
 run_step bound-checks "" env BUILD_DIR="$out/bound_checks" tests/run_bench.sh
 run_step four-state "" make four-state
+run_step reset-skew "" make reset-skew
 run_step held-words "" make check-held-words
 run_step fault-patches "" bash -c 'for patch in tests/faults/*.patch; do git apply --check "$patch" || exit 1; done'
 run_step census "" make census
 
-# BENCH OF 1.3
-# The fix's RTL and bench patches on a copy. The re-arm runs must fail on
-# the 1.2 RTL with the D1 signature, and every run must pass on the fix.
-run_step fix-src "" make metal-fix-src metal-fix-faults
-run_step rearm-on-1.2 "" make metal-fix-rearm-on-1p2
-run_step fix-bench "" make metal-fix-bench
-run_step fix-rearm "" make metal-fix-bench FIX_RUNS="$(make -s metal-fix-rearm-runs)"
-run_step fix-signoff-bench "" signoff run signoff/fwt_metal_fix.toml -j 8 --only lock,design,bench,coverage,mutants,faults \
-    --out "$out/fix_signoff"
-run_step fix-four-state "" make metal-fix-four-state
-run_step fix-held-words "" make metal-fix-held-words
-
-# FLOW OF 1.2
-# The full-size 1.2 flow through detailed routing and the GDS. The route
-# check fails on a router marker or a negative slack that signoff/pending
-# does not list. The rebuilt layout must equal the signed-off 1.2 build,
-# so its other checks stand from the 1.2 release and are not run again.
+# FLOW
+# The full-size flow through detailed routing. The route check fails on a
+# router marker or a negative slack that signoff/pending does not list.
 run_step place "" make place
 run_step early "" signoff run signoff/fwt.toml --early build/fwt/place/fwt.def --out "$out/early"
 run_step floorplan floorplan_targets make check-floorplan
 run_step scan scan_targets make check-scan
+run_step scan-ports "" make check-scan-ports
 run_step scan-description "" bash -c 'make scan-description && git diff --exit-code --stat doc/scan_chains.json'
 run_step route "" make route eco
 run_step check-route "" make check-route
 run_step clocks clock_tree make check-clocks
-run_step gds "" make gds
-run_step base "" make check-base
+run_step hold-buffers hold_buffer_area make check-hold-buffers
+run_step spares spare_cells make check-spares
+run_step spare-map "" bash -c 'make spare-map && git diff --exit-code --stat spares/spare_map.csv'
 
-# METAL FIX (1.3)
-# The fix on the rebuilt 1.2 layout, its own checks, and the 1.2 checks
-# that read the final layout, run on the fixed one.
-run_step fix-layout "" make metal-fix-gds
-run_step check-fix "" make check-metal-fix
-run_step fix-clocks clock_tree make metal-fix-own-check CHECK=check-clocks
-run_step fix-hold-buffers hold_buffer_area make metal-fix-own-check CHECK=check-hold-buffers
-run_step fix-spares spare_cells make metal-fix-own-check CHECK=check-spares
-run_step fix-spare-map "" bash -c 'make metal-fix-spare-map && git diff --exit-code --stat spares/spare_map.csv'
-run_step fix-equiv "" make metal-fix-synth metal-fix-equiv
-run_step fix-scan-shift scan_shift_simulation make metal-fix-scan-shift
-run_step fix-frozen "" signoff run signoff/fwt_metal_fix.toml -j 8 --only frozen,antenna --out "$out/fix_frozen"
+# ROUTED NETLIST AND LAYOUT
+run_step equiv "" make equiv
+run_step scan-shift scan_shift_simulation make scan-shift
 # The functional IR run reads the activity of sign-off's workload
-# simulation. The two run one after the other in the background, beside
-# the TopMetal2 check, the views and the self-tests, which read neither;
-# their results are reported at the end.
+# simulation. The two run one after the other in the background, beside the TopMetal2 check, the views and the self-tests,
+# which read neither; their results are reported at the end.
 echo "== workload and ir (started in the background)"
-( log_step workload signoff run signoff/fwt_metal_fix.toml -j 8 --only power --out build/metal_fix/signoff
-  log_step power-breakdown make metal-fix-own-check CHECK=power-breakdown
-  log_step ir make metal-fix-ir ) &
+( log_step workload signoff run signoff/fwt.toml -j 8 --only power --out build/fwt/signoff
+  log_step power-breakdown make power-breakdown
+  log_step ir make ir ) &
 background_pid=$!
-run_step fix-tm2 tm2_spacing make metal-fix-tm2
+run_step tm2 tm2_spacing make check-tm2
 
 # HAND-OFF VIEWS
-# The 1.3 views, built from the fixed layout, read back, timed against
-# flat timing, and held to the committed copies.
-run_step views "" make metal-fix-views
-run_step views-check "" make metal-fix-views-check
-run_step rebuilt "" signoff run signoff/fwt_metal_fix.toml --only rebuilt --out "$out/rebuilt"
+# Built from the final database, read back, timed against flat timing, and
+# held to the committed copies.
+run_step views "" make views
+run_step views-check "" make views-check
+run_step rebuilt "" signoff run signoff/fwt.toml --only rebuilt --out "$out/rebuilt"
 
 # OWN CHECKS ON BAD INPUTS
 run_step own-checks-selftest "" env BUILD_DIR="$out/own_checks_selftest" tests/own_checks_selftest.sh
@@ -124,12 +101,12 @@ run_step route-selftest "" tests/check_route_selftest.sh
 run_step ir-selftest "" env BUILD_DIR="$out/ir_selftest" tests/check_ir_selftest.sh
 run_step tm2-selftest "" env BUILD_DIR="$out/tm2_selftest" tests/check_tm2_selftest.sh
 run_step fill-selftest "" make fill-self-test
-run_step scan-shift-selftest "" make metal-fix-own-check CHECK=scan-shift-self-test
-run_step equiv-selftest "" make metal-fix-equiv-selftest
-run_step views-selftest "" make metal-fix-own-check CHECK=views-self-test
+run_step scan-shift-selftest "" make scan-shift-self-test
+run_step equiv-selftest "" make equiv-selftest
+run_step views-selftest "" make views-self-test
 run_step census-selftest "" tests/census_selftest.sh
 run_step power-breakdown-selftest "" tests/power_breakdown_selftest.sh
-run_step fix-selftest "" env BUILD_DIR="$out/fix_selftest" eco/selftest.sh
+run_step scan-ports-selftest "" env BUILD_DIR="$out/scan_ports_selftest" tests/check_scan_ports_selftest.sh
 
 # WORKLOAD POWER AND IR
 wait "$background_pid"

@@ -85,6 +85,7 @@ module fwt_bench #(
   int     memories_watched = 0;   // set by the bound checks, where built in
   int     engines_watched  = 0;
   bit     rearm_run   = 0;        // rearm or rearm_end, which arm again inside window reads
+  bit     settle_run  = 0;        // settle, whose carriers the bench computes from the window starts
 
   function automatic void fail(string message);
     $display("BENCH FAIL: %s [run %s, %0.3f ns, core cycle %0d]", message, test_name, $realtime, cycle);
@@ -349,6 +350,7 @@ module fwt_bench #(
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = DEFAULT_TEST;
     rearm_run = test_name == "rearm" || test_name == "rearm_end";
+    settle_run = test_name == "settle";
     scan_test = test_name == "scan";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 9.009;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
@@ -657,6 +659,7 @@ module fwt_bench #(
       end
       window_start[window_index] = start;
       window_first_cycle[window_index] = cycle;
+      if (settle_run && window_index < s.windows) make_pilots(active_segment, window_index, start);
       check_start_rule();
     end
     windows_begun++;
@@ -823,6 +826,24 @@ module fwt_bench #(
   end
 
   // REGISTER-SIDE MONITOR
+  // reg_ack and reg_rdata move only at rising reg_clk edges, but for the
+  // reg reset, which clears them at once
+  longint  port_edges     = 0;
+  realtime port_edge_time = -1.0;
+  bit      req_at_edge    = 0;   // reg_req and reg_we as the port sampled them
+  bit      we_at_edge     = 0;
+
+  always @(posedge reg_clock) begin
+    port_edges++;
+    port_edge_time = $realtime;
+    req_at_edge    = reg_req;
+    we_at_edge     = reg_we;
+  end
+
+  always @(reg_ack or reg_rdata)
+    if (reg_started && reg_rst_n && !scan_test && $realtime != port_edge_time)
+      fail($sformatf("reg_ack %b, reg_rdata %h changed between reg_clk edges", reg_ack, reg_rdata));
+
   bit ack_before = 0;
   bit req_before = 0;
   bit resets_recent = 1;
@@ -971,7 +992,7 @@ module fwt_bench #(
     segment_t    s;
     logic [31:0] peak, energy, step_reg, integ_reg, status, windows_reg, peak_again;
     int          begun_before, begun_after;
-    int          step, runstart, integ, error, limit, step_model, integ_model, gt, unclipped;
+    int          step, runstart, integ, error, limit, step_model, integ_model, unclipped;
     bit          held, held_model, profiles_valid;
     int          key;
     bit          coherent;
@@ -1023,14 +1044,13 @@ module fwt_bench #(
                      windows_reg[15:0], begun_before, begun_after));
 
     // loop arithmetic from the observed search result
-    gt         = 96 << s.guard;
     limit      = s.limit > 64 ? 64 : int'(s.limit);
     held_model = !profiles_valid || energy < s.threshold;
     if (held_model) begin
       step_model  = 0;
       integ_model = previous_integ;
     end else begin
-      error       = sign_extend(32'((2 * int'(peak[9:0]) + gt - 3 * previous_runstart) & 2047), 11);
+      error       = sign_extend(32'((2 * int'(peak[9:0]) - 3 * previous_runstart) & 2047), 11);
       integ_model = clip(previous_integ + error, -32768, 32767);
       unclipped   = (int'(s.kp) * error + int'(s.ki) * integ_model + 128) >>> 8;
       step_model  = clip(unclipped, -limit, limit);
@@ -1072,6 +1092,7 @@ module fwt_bench #(
       wait (reader_enabled && updates_seen > updates_read);
       reader_busy = 1;
       read_results(updates_read);
+      if (settle_run) keep_place(updates_read);
       updates_read++;
       reader_busy = 0;
     end
@@ -1084,6 +1105,12 @@ module fwt_bench #(
   endtask
 
   // SEGMENT SEQUENCE
+  function automatic void exact_twiddles();
+    for (int k = 0; k < 256; k++)
+      twiddles[k] = {16'($rtoi($floor(32767.0 * $cos(2.0 * 3.14159265358979 * k / 1024.0) + 0.5))),
+                     16'($rtoi($floor(32767.0 * $sin(2.0 * 3.14159265358979 * k / 1024.0) + 0.5)))};
+  endfunction
+
   task automatic load_twiddles();
     reg_write(TW_ADDR, 32'd0);
     for (int k = 0; k < 256; k++) reg_write(TW_DATA, twiddles[k]);
@@ -1214,20 +1241,217 @@ module fwt_bench #(
 
   // RESET SWEEP
   // A transfer is started and a reset asserted after offset reg_clk cycles,
-  // for each reset kind, for a write of WSTART and a read of GAIN.
-  task automatic sweep_one(input int kind, input bit write, input int offset);
-    logic [31:0] old_value, new_value, value, rdata, after;
-    bit          ack_seen, ack_in_reset;
+  // for each reset kind, for a write of WSTART and a read of GAIN. The core
+  // reset is swept twice, with a host that lowers reg_req as soon as it sees
+  // reg_ack and with one that holds it LATE_HOLD cycles longer.
+  localparam int LATE_HOLD   = 10;   // reg_clk cycles
+  localparam int QUIET_EDGES = 12;   // watched for a second reg_ack after a transfer ends
+
+  localparam int ACK_BEFORE_FALL = 0;
+  localparam int ACK_EARLY       = 1;   // first or second edge after the fall
+  localparam int ACK_BARRED      = 2;
+  localparam int ACK_AFTER       = 3;
+
+  bit          sweep_watch     = 0;
+  string       sweep_label;
+  bit          sweep_fell      = 0;
+  bit          sweep_released  = 0;
+  longint      fall_mark       = 0;   // port_edges at the fall of core_rst_n
+  longint      rise_mark       = 0;   // port_edges at its release
+  int          sweep_acks      = 0;
+  int          first_ack_kind  = ACK_BEFORE_FALL;
+  int          first_ack_edge  = 0;
+  logic [31:0] first_ack_data;
+  logic [31:0] data_held;
+  bit          held_is_read    = 0;
+  bit          ack_sampled     = 0;
+  bit          request_new     = 0;   // reg_req was low at an edge since the last reg_ack rose
+  int          swept_transfers = 0;
+  int          acks_by_kind[4] = '{0, 0, 0, 0};
+  int          late_past_release = 0;
+
+  always @(posedge core_rst_n)
+    if (sweep_watch && sweep_fell && !sweep_released) begin
+      sweep_released = 1;
+      rise_mark      = port_edges;
+    end
+
+  function automatic string ack_kind_name(int kind);
+    case (kind)
+      ACK_BEFORE_FALL: return "before core_rst_n fell";
+      ACK_EARLY:       return "at the first or second reg_clk edge after the fall";
+      ACK_BARRED:      return "between the third edge after the fall and the second after the release";
+      default:         return "after the release";
+    endcase
+  endfunction
+
+  // The port is sampled at falling reg_clk edges, half a cycle after the
+  // rising edge that moved it.
+  always @(negedge reg_clock) begin
+    if (sweep_watch) begin
+      bit     after_fall;
+      longint since_fall, since_rise;
+      int     kind;
+      after_fall = sweep_fell && port_edges > fall_mark;
+      since_fall = after_fall ? port_edges - fall_mark : 0;
+      since_rise = sweep_released ? port_edges - rise_mark : 0;
+
+      if (reg_ack && !ack_sampled) begin
+        if (!after_fall)                              kind = ACK_BEFORE_FALL;
+        else if (since_fall <= 2 && !sweep_released)  kind = ACK_EARLY;
+        else if (!sweep_released || since_rise <= 2)  kind = ACK_BARRED;
+        else                                          kind = ACK_AFTER;
+        if (!req_at_edge)
+          fail($sformatf("%s: reg_ack rose at reg_clk edge %0d after the fall with reg_req low, a second acknowledge",
+                         sweep_label, since_fall));
+        else if (!request_new)
+          fail($sformatf("%s: reg_ack rose again for a request it had acknowledged", sweep_label));
+        if (kind == ACK_BARRED)
+          fail($sformatf("%s: reg_ack rose at reg_clk edge %0d after core_rst_n fell%s, where the port raises none",
+                         sweep_label, since_fall,
+                         sweep_released ? $sformatf(" and %0d after the release", since_rise) : ", core still in reset"));
+        if (sweep_acks == 0) begin
+          first_ack_kind = kind;
+          first_ack_edge = int'(since_fall);
+          first_ack_data = reg_rdata;
+        end
+        sweep_acks++;
+        request_new  = 0;
+        data_held    = reg_rdata;
+        held_is_read = !we_at_edge;
+      end else if (reg_ack && held_is_read && reg_rdata !== data_held) begin
+        fail($sformatf("%s: reg_rdata went from %h to %h at reg_clk edge %0d after the fall while reg_ack stayed high",
+                       sweep_label, data_held, reg_rdata, since_fall));
+        data_held = reg_rdata;
+      end
+      if (!reg_ack && ack_sampled && req_at_edge)
+        fail($sformatf("%s: reg_ack fell at reg_clk edge %0d after the fall while the host still held reg_req",
+                       sweep_label, since_fall));
+      if (!req_at_edge) request_new = 1;
+      ack_sampled = reg_ack;
+    end
+  end
+
+  function automatic void sweep_start(string label);
+    sweep_label    = label;
+    sweep_fell     = 0;
+    sweep_released = 0;
+    sweep_acks     = 0;
+    ack_sampled    = reg_ack;
+    request_new    = 1;
+    sweep_watch    = 1;
+  endfunction
+
+  // The host lowers reg_req hold edges after the one at which it saw reg_ack.
+  function automatic void sweep_host(int hold, inout longint seen_at);
+    if (seen_at < 0 && reg_req && reg_ack) seen_at = port_edges;
+    if (seen_at >= 0 && reg_req && port_edges >= seen_at + hold) begin
+      if (hold > 0 && sweep_released && first_ack_kind <= ACK_EARLY) late_past_release++;
+      host_idle();
+    end
+  endfunction
+
+  // Core reset offset cycles into the transfer. core_rst_n falls at a falling
+  // reg_clk edge, so the rising edges after it are counted without doubt.
+  task automatic sweep_core(input bit write, input int offset, input int hold, input string label,
+                            input logic [31:0] old_value, input logic [31:0] new_value);
+    logic [31:0] limit_value, after;
+    longint      seen_at;
     int          waited;
+    string       acked;
+
+    @(negedge reg_clock);
+    reg_we    = write;
+    reg_addr  = write ? WSTART : GAIN;
+    reg_wdata = new_value;
+    reg_req   = 1'b1;
+    sweep_start(label);
+    seen_at = -1;
+    for (int i = 0; i < offset; i++) begin
+      @(negedge reg_clock);
+      sweep_host(hold, seen_at);
+    end
+
+    // the reset, with the host going on
+    sweep_fell = 1;
+    fall_mark  = port_edges;
+    fork
+      reset_pulse(RESET_CORE);
+    join_none
+    wait (!core_rst_n);
+    while (!core_rst_n) begin
+      @(negedge reg_clock or posedge core_rst_n);
+      if (!core_rst_n) sweep_host(hold, seen_at);
+    end
+
+    if (seen_at >= 0 && !reg_req && !reg_ack) begin
+      // the transfer ended inside the reset: the next request comes at once
+      transfer(1'b0, LIMIT, '0, limit_value, 1);
+    end else begin
+      waited = 0;
+      while (seen_at < 0 || reg_req || reg_ack) begin
+        @(negedge reg_clock);
+        sweep_host(hold, seen_at);
+        if (++waited > ACK_TIMEOUT + hold) begin
+          if (seen_at < 0) fail($sformatf("%s: the held request was never acknowledged", label));
+          else             fail($sformatf("%s: reg_ack stuck high after reg_req fell", label));
+          $finish;
+        end
+      end
+      repeat (QUIET_EDGES) @(negedge reg_clock);
+      transfer(1'b0, LIMIT, '0, limit_value);
+    end
+    transfer(1'b0, write ? WSTART : GAIN, '0, after);
+    sweep_watch = 0;
+
+    // what the swept transfer did
+    acked = ack_kind_name(first_ack_kind);
+    if (first_ack_kind != ACK_BEFORE_FALL) acked = {acked, $sformatf(" (edge %0d)", first_ack_edge)};
+    acks_by_kind[first_ack_kind]++;
+    note($sformatf("%s: acknowledged %s, data %h", label, acked, first_ack_data));
+    if (sweep_acks != 3)
+      fail($sformatf("%s: %0d rises of reg_ack for three transfers", label, sweep_acks));
+    if (limit_value !== LIMIT_RESET)
+      fail($sformatf("%s: the first read after the reset returned %h, expected LIMIT %h", label, limit_value, LIMIT_RESET));
+    if (first_ack_kind <= ACK_EARLY) begin
+      if (!write && first_ack_data !== old_value)
+        fail($sformatf("%s: read acknowledged %s returned %h, expected %h from before the reset",
+                       label, acked, first_ack_data, old_value));
+      if (write && after !== 32'h0)
+        fail($sformatf("%s: WSTART %h after a write acknowledged %s, expected the reset value 0",
+                       label, after, acked));
+    end else if (first_ack_kind == ACK_AFTER) begin
+      if (!write && first_ack_data !== GAIN_RESET)
+        fail($sformatf("%s: read held through the reset returned %h, expected %h from the reset registers",
+                       label, first_ack_data, GAIN_RESET));
+      if (write && after !== new_value)
+        fail($sformatf("%s: WSTART %h after the held write, expected %h", label, after, new_value));
+    end
+    if (!write && after !== GAIN_RESET)
+      fail($sformatf("%s: GAIN %h after the reset, expected %h", label, after, GAIN_RESET));
+  endtask
+
+  task automatic sweep_one(input int kind, input bit write, input int offset, input int hold = 0);
+    logic [31:0] old_value, new_value, value, rdata, after;
+    bit          ack_seen;
     string       label;
     if (kind == RESET_CORE)     label = "core";
     else if (kind == RESET_REG) label = "reg";
     else                        label = "both";
     label = $sformatf("%s reset %0d cycles into a %s", label, offset, access_name(write));
-    old_value = write ? 32'(12'h100 + offset * 16 + kind) : 32'(16'h4100 + offset * 16 + kind);
+    if (hold > 0) label = {label, ", late host"};
+    old_value = write ? 32'(12'h100 + offset * 16 + kind + (hold > 0 ? 4 : 0))
+                      : 32'(16'h4100 + offset * 16 + kind + (hold > 0 ? 4 : 0));
     new_value = write ? old_value ^ 32'h0A50 : 32'h0;
     port_lock();
     transfer(1'b1, write ? WSTART : GAIN, old_value, value);
+    swept_transfers++;
+    if (kind == RESET_CORE) begin
+      sweep_core(write, offset, hold, label, old_value, new_value);
+      port_unlock();
+      return;
+    end
+
     @(negedge reg_clock);
     reg_we    = write;
     reg_addr  = write ? WSTART : GAIN;
@@ -1244,67 +1468,19 @@ module fwt_bench #(
       @(negedge reg_clock);
       if (ack_seen && reg_req) host_idle();
     end
-    ack_in_reset = 0;
-    waited       = 0;
-    if (kind == RESET_CORE && !ack_seen) begin
-      // the request stays held through the core reset
-      fork
-        reset_pulse(kind);
-        begin
-          while (!core_rst_n || !ack_seen) begin
-            @(posedge reg_clock);
-            if (reg_ack && !ack_seen) begin
-              ack_seen = 1;
-              ack_in_reset = !core_rst_n;
-              rdata = reg_rdata;
-            end
-            if (core_rst_n && !ack_seen) begin
-              waited++;
-              if (waited > ACK_TIMEOUT) begin
-                fail($sformatf("%s: the held request was never acknowledged", label));
-                $finish;
-              end
-            end
-          end
-        end
-      join
-      if (ack_in_reset) fail($sformatf("%s: reg_ack rose while the core was in reset", label));
-      @(negedge reg_clock);
-      host_idle();
-      waited = 0;
-      while (reg_ack) begin
-        @(posedge reg_clock);
-        if (++waited > ACK_TIMEOUT) begin
-          fail($sformatf("%s: reg_ack stuck high", label));
-          $finish;
-        end
-      end
-      if (!write && rdata !== GAIN_RESET)
-        fail($sformatf("%s: read held through the reset returned %h, expected %h from the reset registers",
-                       label, rdata, GAIN_RESET));
-      transfer(1'b0, write ? WSTART : GAIN, '0, after);
-      if (write && after !== new_value)
-        fail($sformatf("%s: WSTART %h after the held write, expected %h", label, after, new_value));
-    end else begin
-      reset_pulse(kind);
-      transfer(1'b0, write ? WSTART : GAIN, '0, after, 1);
-      if (ack_seen && !write && rdata !== old_value)
-        fail($sformatf("%s: read acknowledged before the reset returned %h, expected %h", label, rdata, old_value));
-      case (kind)
-        RESET_CORE: if (after !== (write ? 32'h0 : GAIN_RESET))
-          fail($sformatf("%s: register %h after a completed transfer and a core reset, expected its reset value",
-                         label, after));
-        RESET_REG: begin
-          if (write && ack_seen && after !== new_value)
-            fail($sformatf("%s: WSTART %h after an acknowledged write, expected %h", label, after, new_value));
-          if (write && !ack_seen && after !== new_value && after !== old_value)
-            fail($sformatf("%s: WSTART %h, expected the old %h or the new %h", label, after, old_value, new_value));
-          if (!write && after !== old_value)
-            fail($sformatf("%s: GAIN %h after an interrupted read, expected %h", label, after, old_value));
-        end
-        default: if (after !== (write ? 32'h0 : GAIN_RESET))
-          fail($sformatf("%s: register %h after both resets, expected its reset value", label, after));
-      endcase
+    reset_pulse(kind);
+    transfer(1'b0, write ? WSTART : GAIN, '0, after, 1);
+    if (ack_seen && !write && rdata !== old_value)
+      fail($sformatf("%s: read acknowledged before the reset returned %h, expected %h", label, rdata, old_value));
+    if (kind == RESET_REG) begin
+      if (write && ack_seen && after !== new_value)
+        fail($sformatf("%s: WSTART %h after an acknowledged write, expected %h", label, after, new_value));
+      if (write && !ack_seen && after !== new_value && after !== old_value)
+        fail($sformatf("%s: WSTART %h, expected the old %h or the new %h", label, after, old_value, new_value));
+      if (!write && after !== old_value)
+        fail($sformatf("%s: GAIN %h after an interrupted read, expected %h", label, after, old_value));
+    end else if (after !== (write ? 32'h0 : GAIN_RESET)) begin
+      fail($sformatf("%s: register %h after both resets, expected its reset value", label, after));
     end
     port_unlock();
   endtask
@@ -1314,9 +1490,21 @@ module fwt_bench #(
     reg_write(CTRL, 32'd0);
     for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++)
       for (int write = 1; write >= 0; write--)
-        for (int offset = 0; offset <= 13; offset++)
+        for (int offset = 0; offset <= 13; offset++) begin
           sweep_one(kind, write[0], offset);
-    note("reset sweep done: 84 transfers");
+          if (kind == RESET_CORE) sweep_one(kind, write[0], offset, LATE_HOLD);
+        end
+    note($sformatf("reset sweep done: %0d transfers; under the core reset %0d acknowledged %s, %0d %s, %0d %s; %0d late hosts lowered reg_req after the release",
+                   swept_transfers, acks_by_kind[ACK_BEFORE_FALL], ack_kind_name(ACK_BEFORE_FALL),
+                   acks_by_kind[ACK_EARLY], ack_kind_name(ACK_EARLY), acks_by_kind[ACK_AFTER],
+                   ack_kind_name(ACK_AFTER), late_past_release));
+
+    // the sweep must reach both sides of the reset and the late host
+    if (acks_by_kind[ACK_BEFORE_FALL] == 0 || acks_by_kind[ACK_AFTER] == 0)
+      fail($sformatf("reset sweep: %0d transfers acknowledged before the core reset and %0d after it, both must be reached",
+                     acks_by_kind[ACK_BEFORE_FALL], acks_by_kind[ACK_AFTER]));
+    if (late_past_release == 0)
+      fail("reset sweep: no late host held an acknowledged request past the release");
   endtask
 
   // REGISTER RUN
@@ -1373,9 +1561,7 @@ module fwt_bench #(
     reg_write(TW_ADDR, 32'hFD);
     for (int k = 0; k < 4; k++) reg_write(TW_DATA, 32'h1234_0000 + k);
     expect_read(TW_ADDR, 32'h01, "TW_ADDR after four words from 0xFD");
-    for (int k = 0; k < 256; k++)
-      twiddles[k] = {16'($rtoi($floor(32767.0 * $cos(2.0 * 3.14159265358979 * k / 1024.0) + 0.5))),
-                     16'($rtoi($floor(32767.0 * $sin(2.0 * 3.14159265358979 * k / 1024.0) + 0.5)))};
+    exact_twiddles();
     load_twiddles();
 
     // first arm: 1/32 guard, WSTART 37, and a fast sample strobe
@@ -1992,11 +2178,210 @@ module fwt_bench #(
     if (samples_in_read_worst >= 0) $display("FIGURE rearm_samples_in_read %0d", samples_in_read_worst);
   endfunction
 
+  // SETTLE RUN
+  // One arm per guard with a single path, the bench standing in for the FFT
+  // array: each scattered pilot carries its branch gain, reference sign and
+  // boost, turned by the path's offset d' from that window's own start.
+  localparam int  SETTLE_DECISIONS = 16;
+  localparam real PILOT_LEVEL      = 1000.0;   // bus LSB, before branch gain and boost
+  localparam real NOISE_LEVEL      = 3.0;      // bus LSB, uniform on either side of 0
+  localparam real PI               = 3.14159265358979;
+
+  logic [63:0] settle_seed = 64'h6A09_E667_F3BC_C909;
+  bit          reference_bit[CARRIERS];
+  real         path_delay;          // window 0's start to the useful part, in samples
+  real         gain_re[8];
+  real         gain_im[8];
+  longint      running_total = 0;   // the steps read so far, not wrapped
+  real         place_after[int];    // d' of the windows that take decision n
+
+  function automatic int settle_windows();
+    return (ENGINES == 4 ? 4 : 3) + SETTLE_DECISIONS;
+  endfunction
+
+  function automatic real uniform();
+    logic [255:0] words;
+    words       = scramble(settle_seed);
+    settle_seed = words[63:0];
+    return real'(longint'(words[255:224])) / 4294967296.0;
+  endfunction
+
+  function automatic logic [11:0] bus_value(real value);
+    return 12'(clip($rtoi($floor(value + 0.5)), -2048, 2047));
+  endfunction
+
+  function automatic void make_reference();
+    for (int k = 0; k < CARRIERS; k++)
+      reference_bit[k] = k < 11 ? 1'b1 : reference_bit[k - 9] ^ reference_bit[k - 11];
+  endfunction
+
+  function automatic real offset_in(int window, int start);
+    segment_t s;
+    s = segments[active_segment];
+    return path_delay + real'(int'(s.wstart) + window * symbol_length(s.guard) - start);
+  endfunction
+
+  // pilots of one window, from the start it was read from
+  function automatic void make_pilots(int segment, int window, int start);
+    segment_t     s;
+    logic [191:0] bus;
+    int           phase, pilot;
+    real          place, angle, amplitude, c, sn, re, im;
+    s     = segments[segment];
+    phase = (int'(s.l0) + window) % 4;
+    place = offset_in(window, start);
+    pilot = 0;
+    for (int k = 3 * phase; k < CARRIERS; k += 12) begin
+      // a forward FFT: the path's offset turns carrier k by -2 pi (k - 852) d' / 2048
+      angle     = -2.0 * PI * real'(k - 852) * place / 2048.0;
+      c         = $cos(angle);
+      sn        = $sin(angle);
+      amplitude = (reference_bit[k] ? -4.0 : 4.0) / 3.0 * PILOT_LEVEL;
+      for (int b = 0; b < 8; b++) begin
+        re = amplitude * (gain_re[b] * c - gain_im[b] * sn) + NOISE_LEVEL * (2.0 * uniform() - 1.0);
+        im = amplitude * (gain_re[b] * sn + gain_im[b] * c) + NOISE_LEVEL * (2.0 * uniform() - 1.0);
+        bus[24*b +: 24] = {bus_value(re), bus_value(im)};
+      end
+      pilots[pilot_key(segment, window, pilot)] = bus;
+      pilot++;
+    end
+  endfunction
+
+  function automatic void keep_place(int index);
+    if (!commit_step.exists(index)) return;
+    running_total += commit_step[index];
+    place_after[index] = path_delay - real'(running_total);
+  endfunction
+
+  // Waits for the window that takes the last decision, then checks where
+  // the path sits: within G/8 + 8 of G/2 after the last four decisions and
+  // in the windows that take them, and inside the guard in every window
+  // after the last eight.
+  task automatic settle_place(input int segment);
+    segment_t s;
+    int       guard, needed, last, half, band;
+    longint   settled_from, guarded_from;
+    real      place, lowest, highest;
+    string    decided, windowed;
+    bit       placed, guarded;
+    s      = segments[segment];
+    guard  = 64 << s.guard;
+    needed = settle_windows();
+    last   = needed - 1;
+    half   = guard / 2;
+    band   = guard / 8 + 8;
+
+    waiting_for = $sformatf("guard %0d: %0d refreshes", s.guard, needed);
+    wait (updates_read >= needed && !reader_busy);
+    if (!commit_cycle.exists(last) || !commit_cycle.exists(last - 7)) begin
+      fail($sformatf("guard %0d: commits of decisions %0d to %0d missing", s.guard, last - 7, last));
+      return;
+    end
+    waiting_for = $sformatf("guard %0d: the window that takes decision %0d", s.guard, last);
+    while (!(windows_begun > 0 && window_first_cycle.exists(windows_begun - 1)
+             && window_first_cycle[windows_begun - 1] > commit_cycle[last] + BEGIN_BAND))
+      @(posedge core_clock);
+
+    decided = "";
+    placed  = 1;
+    for (int n = last - 3; n <= last; n++) begin
+      place = place_after.exists(n) ? place_after[n] : -9999.0;
+      decided = {decided, $sformatf(" %0.2f", place)};
+      if (place < half - band || place > half + band) placed = 0;
+    end
+
+    settled_from = commit_cycle[last - 3] + BEGIN_BAND;
+    guarded_from = commit_cycle[last - 7] + BEGIN_BAND;
+    windowed = "";
+    lowest   = 1.0e9;
+    highest  = -1.0e9;
+    guarded  = 1;
+    for (int l = 0; l < windows_begun; l++) begin
+      if (!window_first_cycle.exists(l) || window_first_cycle[l] <= guarded_from) continue;
+      place = offset_in(l, window_start[l]);
+      if (place < lowest) lowest = place;
+      if (place > highest) highest = place;
+      if (place <= 0.0 || place >= real'(guard)) guarded = 0;
+      if (window_first_cycle[l] > settled_from) begin
+        windowed = {windowed, $sformatf(" %0d:%0.2f", l, place)};
+        if (place < half - band || place > half + band) placed = 0;
+      end
+    end
+    note($sformatf("settle guard %0d: path %0.2f after window 0; d' after decisions %0d-%0d:%s; in windows%s; %0.2f to %0.2f in the windows after decision %0d; band %0d +- %0d",
+                   s.guard, path_delay, last - 3, last, decided, windowed, lowest, highest, last - 7, half, band));
+    if (!placed)
+      fail($sformatf("guard %0d: the settled path is not %0d +- %0d samples after the window start:%s;%s",
+                     s.guard, half, band, decided, windowed));
+    if (!guarded)
+      fail($sformatf("guard %0d: the path leaves the guard (0 to %0d) after decision %0d, d' %0.2f to %0.2f",
+                     s.guard, guard, last - 7, lowest, highest));
+  endtask
+
+  task automatic settle_checks();
+    segment_t s;
+    int       seed;
+    if ($value$plusargs("seed=%d", seed)) settle_seed ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    make_reference();
+    exact_twiddles();
+    load_twiddles();
+    expect_read(GAIN, GAIN_RESET, "GAIN before the first arm");
+    expect_read(LIMIT, LIMIT_RESET, "LIMIT before the first arm");
+    expect_read(THRESHOLD, 32'h0, "THRESHOLD before the first arm");
+
+    for (int guard = 0; guard < 4; guard++) begin
+      // path and branch gains
+      path_delay = real'(32 << guard) - 300.0 + 600.0 * uniform();
+      for (int b = 0; b < 8; b++) begin
+        real magnitude, angle;
+        magnitude  = 0.8 + 0.4 * uniform();
+        angle      = 2.0 * PI * uniform();
+        gain_re[b] = magnitude * $cos(angle);
+        gain_im[b] = magnitude * $sin(angle);
+      end
+
+      // GAIN, LIMIT and THRESHOLD keep their reset values
+      s = '0;
+      s.guard          = 2'(guard);
+      s.wstart         = 12'(200 + $rtoi(600.0 * uniform()));
+      s.kp             = GAIN_RESET[7:0];
+      s.ki             = GAIN_RESET[15:8];
+      s.limit          = LIMIT_RESET[6:0];
+      s.threshold      = 32'h0;
+      s.l0             = 2'($rtoi(4.0 * uniform()));
+      s.fft_latency    = guard % 2 == 0 ? 200 : 3000;
+      s.carrier_period = guard % 2 == 0 ? 1 : 12;
+      s.windows        = settle_windows();
+      s.reset_kind     = RESET_NONE;
+      s.strobe_add     = 64;
+      s.strobe_mod     = 777;
+      s.synthetic      = 0;
+      segments.push_back(s);
+      results_needed.push_back(settle_windows());
+      running_total = 0;
+      place_after.delete();
+      extra_symbols = 0;
+      note($sformatf("guard %0d: path %0.2f samples after window 0's start, first phase %0d, carrier period %0d, FFT latency %0d cycles",
+                     guard, path_delay, s.l0, s.carrier_period, s.fft_latency));
+
+      waiting_for = $sformatf("set-up of guard %0d", guard);
+      reg_write(GUARD, 32'(guard));
+      reg_write(WSTART, 32'(s.wstart));
+      arm(guard);
+      settle_place(guard);
+      stop_segment();
+    end
+    final_status();
+  endtask
+
   // MAIN
   initial begin
     #2;
     if (test_name == "regs" || test_name == "scan") begin
       cycle_cap = 400000;
+    end else if (settle_run) begin
+      cycle_cap = 200000;
+      for (int guard = 0; guard < 4; guard++)
+        cycle_cap += longint'(settle_windows() + 5) * symbol_length(guard) * 13 + 40000;
     end else begin
       longint estimate;
       if (!$value$plusargs("case=%s", case_path)) case_path = {"tests/cases/", test_name, ".txt"};
@@ -2030,6 +2415,7 @@ module fwt_bench #(
     case (test_name)
       "regs": register_checks();
       "scan": scan_checks();
+      "settle": settle_checks();
       "reset": begin
         play_case();
         reset_sweep();

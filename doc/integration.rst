@@ -255,6 +255,12 @@ chains   flops  groups                  lockup latch
 13-15    838    3                       \-
 ======== ====== ======================= ==================
 
+Each ``scan_in`` and ``scan_out`` is budgeted against the shift clock of
+the group that holds its chain's first or last flop, so ``scan_in[4]``,
+``scan_in[8]`` and ``scan_in[12]`` go with ``scan_clk0``, ``scan_clk1``
+and ``scan_clk2``, and ``scan_out[4]``, ``scan_out[8]`` and
+``scan_out[12]`` with the next group's clock.
+
 Group sizes are 3,506, 3,642, 3,194 and 3,074 flops. The full chain
 and group description, flop by flop in shift order, is
 ``doc/scan_chains.json``, which ``make scan-description`` writes from the
@@ -270,22 +276,12 @@ and one each of a21oi_1, xnor2_1, xor2_1, and2_1, or2_1 and mux2_1, with
 seven sg13g2_tielo cells that hold every input low. Outputs are open.
 ``spares/spare_map.csv`` gives each cluster's centre and cells, and is
 written by ``make spare-map`` from the final layout. Every logic cell
-outside the channels lies within 220 um of a cluster's centre (205.8 um
-at most). The 260 logic cells in the channels, mostly the input buffers
-of the north edge, lie up to 453.2 um from one, since the channels take
-no spares. The spares come to 1.62% of the 76,550 logic cells.
-
-Version 1.3 uses three of them for its metal-only fix, which the map's
-``used`` column names:
-
-======================== ======== ===========================================
-spare                    cluster  use
-======================== ======== ===========================================
-``spare_B0_04_inv_1_0``  B0_04    ``window_begun`` inverted
-``spare_G05_nand2_1_1``  G05      ``idle || window_begun`` (``idle`` is held as
-                                  its complement)
-``spare_A0_04_and2_1_0`` A0_04    D of ``u_window.ring_accept``
-======================== ======== ===========================================
+outside the channels lies within 220 um of a cluster's centre (206.5 um
+at most). The 247 logic cells in the channels, mostly the input buffers
+of the north edge, lie up to 453.5 um from one, since the channels take
+no spares. The spares come to 1.60% of the 77,337 logic cells. No spare
+is used; the map's ``used`` column names those that a metal-only change
+connects.
 
 A metal-only change uses the spares as follows:
 

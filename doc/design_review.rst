@@ -77,7 +77,8 @@ First review
        two thirds of starts settled on an alias 683 samples away.
      - high
      - The first start is written by the receiver's acquisition, which
-       the integration notes require to be within 341 samples.
+       the integration notes require to put the first path within 341
+       samples of the point where the loop settles it.
      - Bench run ``pullin`` (starts off by up to 330 samples); fault
        ``r5_error_unsigned``. The model shows that a start 683
        samples off is not corrected. This stays a stated limitation.
@@ -185,9 +186,10 @@ Second review
        good.
      - high
      - The FFT array returns a symbol's first carrier within 20,000
-       cycles of its window. A symbol whose first pilot finds the queue
-       empty is discarded, and window 0 begins at least 24,860 cycles
-       after the arm.
+       cycles of its window's last sample leaving. A symbol whose first
+       pilot finds the queue empty is discarded, and under the sample
+       rate limit window 0 begins more than 22,500 cycles after the arm
+       (24,860 at the specified rate).
      - Bench runs ``guards`` and ``pullin``, in which symbols of the
        last arm are still in the FFT array when the new one starts;
        fault ``s3_empty_queue_kept``. The ``reset`` run does not
@@ -364,7 +366,9 @@ A reading of the 1.2 specification and RTL for functional defects, as a
 system test would make it, found D1. The plan of the fix was then read
 by a second reader with the requirements and the plan alone, for faults
 in the fix, the ECO and its sign-off (E1 to E5). The last column gives
-each result in the release run of version 1.3, run 26.
+each result in the release run of version 1.3, run 26. From version 1.4
+on, the fix stands in the RTL and its runs in the bench, and the
+metal-fix scripts in ``eco/`` run only at the 1.3 commit.
 
 .. list-table::
    :header-rows: 1
@@ -450,3 +454,70 @@ each result in the release run of version 1.3, run 26.
        checksums) in CI and in the release run; the fix's bench, equiv
        and rtl checks run on the patched copy.
      - 3 of 3 files equal run 21; bench, equiv and rtl pass.
+
+Defects found after release 1.3
+-------------------------------
+
+A system-level reading of 1.3 found three defects, F1 to F3, which
+release 1.4 mends in the RTL and the constraints, with a new layout.
+The last column gives each result in the sign-off of version 1.4, run 29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 24 22 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Release run
+   * - F1
+     - The loop's error 2q* + Gt - 3R assumed that the Gt-tap sum has a
+       flat top that starts with the path at the window's end. A path's
+       side lobes make the sum largest with the path in the window's
+       middle, so a single path settled at the window start, between
+       13.8 samples before and 10 after it, and the window took samples
+       of the next symbol.
+     - high
+     - The error is 2q* - 3R and the search starts opposite
+       (3R mod 2048) >> 1, so the Gt-tap window of most energy lies on
+       the guard and a single path settles within G/8 + 8 samples of
+       G/2. Plan, model and cases follow the new rule.
+     - Bench run ``settle`` (closed loop, the bench computes the pilots
+       from the window starts it sees, every guard), seen to fail on
+       1.3; the model's check of a single path at every guard.
+     - ``settle`` passes, the path 33.6, 58.2, 119.3 and 252.4 samples
+       after the start; model check passes.
+   * - F2
+     - ``core_rst_n`` cleared the register port's view of the core
+       reset at once, and that view fed the port's accept, so a reset
+       just before an accepting edge could set the request while the
+       held word kept the previous transfer, which the core then
+       performed; ``reg_ack`` and ``reg_rdata`` were cleared between
+       ``reg_clk`` edges.
+     - high
+     - The port takes the reset's level through a two-flop
+       synchronizer on ``reg_clk`` in both directions and clears
+       ``reg_ack`` and ``reg_rdata`` at an edge; sign-off's crossing
+       entry for the port's view is a synchroniser.
+     - ``make reset-skew``: two copies of the block whose resets fall
+       either side of the edge, with the port's flops mixed between
+       them, seen to fail on 1.3 (the arm performed again after the
+       reset).
+     - ``make reset-skew`` 8 of 8 cases; the reset sweep passes;
+       crossings 9 of 9.
+   * - F3
+     - The shift and capture constraints timed ``scan_in`` and
+       ``scan_out`` of chain c in group c / 4, but chains 4, 8 and 12
+       start in the group before, so their ``scan_in`` was timed
+       against the next group's clock and its hold check could not
+       fail.
+     - medium
+     - Each ``scan_in`` is timed in the group of its chain's first flop
+       and each ``scan_out`` in that of its last, from the chain
+       description.
+     - ``make check-scan-ports`` on the constraints as the timer writes
+       them, seen to fail on 1.3's, with its self-test.
+     - 32 of 32 scan ports in both modes, in the constraints and the
+       views.

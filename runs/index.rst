@@ -19,7 +19,10 @@ and run 22 the kit's extra rules on its GDS. For release 1.3, run 23
 is the re-arm runs on the 1.2 RTL and on the fix, run 24 the metal fix
 on the rebuilt 1.2 layout with a trial sign-off, run 25 ``--record`` on
 the fixed layout, run 26 ``--release`` (version 1.3) and run 27 the
-kit's extra rules on its GDS. The records give cause and fix.
+kit's extra rules on its GDS. For release 1.4, run 28 is the new layout
+from synthesis, with the tests of the three mends before and after, run
+29 ``--record`` on it and run 30 ``--release``. The records give cause
+and fix.
 
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================
 run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util.      record
@@ -51,4 +54,6 @@ run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util
 25    sign-off     +1.301    0         +0.082    0        0     1.48 mm2    63.7%      :doc:`r25_release`
 26    release      +1.301    0         +0.082    0        0     1.48 mm2    63.7%      :doc:`r25_release`
 27    extra DRC    \-        \-        \-        \-       0     \-          \-         :doc:`r25_release`
+28    layout       +1.180    0         +0.082    0        0     1.49 mm2    63.7%      :doc:`r28_release_1p4`
+29    sign-off     +1.386    0         +0.069    0        0     1.49 mm2    63.7%      :doc:`r28_release_1p4`
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

@@ -460,7 +460,7 @@ Defects found after release 1.3
 
 A system-level reading of 1.3 found three defects, F1 to F3, which
 release 1.4 mends in the RTL and the constraints, with a new layout.
-The last column gives each result in the sign-off of version 1.4, run 29.
+The last column gives each result in the release run of version 1.4, run 30.
 
 .. list-table::
    :header-rows: 1

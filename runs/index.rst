@@ -56,4 +56,5 @@ run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util
 27    extra DRC    \-        \-        \-        \-       0     \-          \-         :doc:`r25_release`
 28    layout       +1.180    0         +0.082    0        0     1.49 mm2    63.7%      :doc:`r28_release_1p4`
 29    sign-off     +1.386    0         +0.069    0        0     1.49 mm2    63.7%      :doc:`r28_release_1p4`
+30    release      +1.386    0         +0.069    0        0     1.49 mm2    63.7%      :doc:`r28_release_1p4`
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

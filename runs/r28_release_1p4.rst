@@ -162,5 +162,24 @@ Run 30: the release run
 -----------------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
-afb6654 with an empty build folder. It was under way when this record
-was written.
+afb6654 with an empty build folder, beside CI. It built the layout from synthesis and held every figure to
+run 29's:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 3650 s
+   PASS  mutants      2 of 2 items passed, 5739 s
+   PASS  routing      6 of 6 items passed, 5787 s
+   PASS  drc          3 of 3 items passed, 6653 s
+   PASS  faults       13 of 13 items passed, 387 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... synth_cells=61889 ... power_mw=88.938 period_ns=9.009 setup_slack_ns=1.3855 hold_slack_ns=0.068803 ...
+   SIGNOFF PASS fwt: 32 passed; not applicable: frozen, levels
+
+Every own check passed after it. The synthesized and final netlists,
+the final DEF and the LEF, Liberty and constraint views are
+byte-identical to run 29's; the GDS differs only in its time stamps.
+CI passed 42 of 42 steps on the same commit, beside it.
+
+Not run: the kit's extra DRC rules on the 1.4 GDS, which take over two
+hours alone and did not fit beside the release run.

@@ -77,8 +77,8 @@ First review
        two thirds of starts settled on an alias 683 samples away.
      - high
      - The first start is written by the receiver's acquisition, which
-       the integration notes require to put the first path within 341
-       samples of the point where the loop settles it.
+       the integration notes require to put the first path within
+       341 - (G/8 + 8) samples of G/2 (325 to 269 samples by guard).
      - Bench run ``pullin`` (starts off by up to 330 samples); fault
        ``r5_error_unsigned``. The model shows that a start 683
        samples off is not corrected. This stays a stated limitation.

@@ -20,8 +20,10 @@ What the block needs from its neighbours
   symbol's scattered-pilot phase (l mod 4).
 * The receiver's acquisition writes the first window start (WSTART)
   relative to the first sample after the arm, and must place it so that
-  the first path's useful part starts within 341 samples of G/2 after
-  it, where the loop settles a single path. A start 683 samples off
+  the first path's useful part starts within 341 - (G/8 + 8) samples
+  of G/2 after it (325, 317, 301 and 269 samples for the guards 1/32,
+  1/16, 1/8 and 1/4), because the loop settles a single path anywhere
+  within G/8 + 8 samples of G/2. A start 683 samples off
   gives a profile that the loop cannot tell from the right one, and it
   will stay there.
 * The host writes the twiddle table (256 words) while ``RUN`` is 0,

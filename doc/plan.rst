@@ -360,13 +360,15 @@ for the four guards). The long guards allow the widest band because
 their sums are nearly flat around the maximum.
 
 The error is defined modulo 2048 half taps, that is modulo 682.7
-samples, so the loop pulls in from starts that put the path within 341
-samples of that point, from G/2 - 341 to G/2 + 341 samples after the
-window start. A start 683 samples away gives a profile that is aligned
-but for one half tap, with about half the energy, and the loop cannot
-tell it apart. The first start is therefore written by the receiver's
+samples, so it covers 341 samples either side of the point where it is
+zero. That point lies anywhere in the settling band, so the loop pulls
+in from starts that put the path within 341 - (G/8 + 8) samples of G/2
+after the window start (325, 317, 301 and 269 samples for the four
+guards). A start 683 samples away gives a profile that is aligned but
+for one half tap, with about half the energy, and the loop cannot tell
+it apart. The first start is therefore written by the receiver's
 acquisition, which :doc:`integration` requires to put the first path's
-useful part within 341 samples of G/2 after window 0's start.
+useful part within that range of G/2 after window 0's start.
 
 An IR profile is valid once it has been computed from a load at whose
 start all four slot flags were set. With eight engines that is the

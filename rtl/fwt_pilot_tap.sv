@@ -193,6 +193,9 @@ module fwt_pilot_tap (
   end
 
   // CAPTURE
+  // Pilots of one symbol are twelve cycles apart, but the first pilot of a
+  // symbol that follows at once comes four cycles after the last one. A
+  // pilot that arrives while the feed still runs waits in the hold register.
   logic         capture_valid;
   logic [191:0] capture_data;
   logic [10:0]  capture_carrier;
@@ -204,30 +207,89 @@ module fwt_pilot_tap (
   logic         feed_active;
   logic [2:0]   feed_branch;
 
+  logic         take;                    // a pilot of a kept symbol
+  logic         capture_busy;
+  logic         load_bus;
+  logic         load_hold;
+  logic         hold_in;
+  logic         hold_valid;
+  logic [191:0] hold_data;
+  logic [10:0]  hold_carrier;
+  logic [9:0]   hold_address;
+  logic [10:0]  hold_start;
+  logic [1:0]   hold_slot;
+  logic         hold_last;
+  logic         hold_sign;
+
+  assign take         = is_pilot && keep_now && !arm;
+  assign capture_busy = capture_valid || (feed_active && feed_branch != 3'd7);
+  assign load_hold    = hold_valid && !capture_busy;
+  assign load_bus     = take && !capture_busy && !hold_valid;
+  assign hold_in      = take && (capture_busy || hold_valid);
+
+  // HOLD
+  logic clk_hold;
+
+  fwt_clock_gate u_gate_hold (
+    .clk (clk), .enable (hold_in || gates_open), .test_enable (scan_en), .gated_clk (clk_hold));
+
+  always_ff @(posedge clk_hold) begin
+    hold_data    <= bus_data;
+    hold_carrier <= pilot_carrier;
+    hold_address <= pilot_word_address;
+    hold_start   <= start_now;
+    hold_slot    <= pilot_phase;
+    hold_last    <= is_last;
+    hold_sign    <= pilot_sign;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      hold_valid <= 1'b0;
+    else if (arm)
+      hold_valid <= 1'b0;
+    else if (hold_in)
+      hold_valid <= 1'b1;
+    else if (load_hold)
+      hold_valid <= 1'b0;
+  end
+
   // the branches are fed from the low end as the register shifts
   logic clk_capture_data;
   logic clk_capture_tag;
 
   fwt_clock_gate u_gate_capture_data (
-    .clk (clk), .enable (is_pilot || feed_active || gates_open), .test_enable (scan_en),
+    .clk (clk), .enable (load_bus || load_hold || feed_active || gates_open), .test_enable (scan_en),
     .gated_clk (clk_capture_data));
   fwt_clock_gate u_gate_capture_tag (
-    .clk (clk), .enable (is_pilot || gates_open), .test_enable (scan_en), .gated_clk (clk_capture_tag));
+    .clk (clk), .enable (load_bus || load_hold || gates_open), .test_enable (scan_en),
+    .gated_clk (clk_capture_tag));
 
   always_ff @(posedge clk_capture_data) begin
-    if (is_pilot)
+    if (load_hold)
+      capture_data <= hold_data;
+    else if (load_bus)
       capture_data <= bus_data;
     else
       capture_data <= capture_data >> 24;
   end
 
   always_ff @(posedge clk_capture_tag) begin
-    capture_carrier <= pilot_carrier;
-    capture_address <= pilot_word_address;
-    capture_start   <= start_now;
-    capture_slot    <= pilot_phase;
-    capture_last    <= is_last;
-    capture_sign    <= pilot_sign;
+    if (load_hold) begin
+      capture_carrier <= hold_carrier;
+      capture_address <= hold_address;
+      capture_start   <= hold_start;
+      capture_slot    <= hold_slot;
+      capture_last    <= hold_last;
+      capture_sign    <= hold_sign;
+    end else begin
+      capture_carrier <= pilot_carrier;
+      capture_address <= pilot_word_address;
+      capture_start   <= start_now;
+      capture_slot    <= pilot_phase;
+      capture_last    <= is_last;
+      capture_sign    <= pilot_sign;
+    end
   end
 
   // ANGLE AND ADDRESS
@@ -259,7 +321,7 @@ module fwt_pilot_tap (
       feed_active   <= 1'b0;
       feed_branch   <= 3'd0;
     end else begin
-      capture_valid <= is_pilot && keep_now && !arm;
+      capture_valid <= (load_bus || load_hold) && !arm;
       if (capture_valid) begin
         feed_active <= 1'b1;
         feed_branch <= 3'd0;
@@ -435,8 +497,8 @@ module fwt_pilot_tap (
   end
 
   // CHECKS
-  pilot_spacing : assert property (@(posedge clk) disable iff (!rst_n)
-    is_pilot |-> !capture_valid && !(feed_active && feed_branch != 3'd7));
+  hold_room : assert property (@(posedge clk) disable iff (!rst_n)
+    take |-> !(hold_valid && capture_busy));
   queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     start_push |-> queue_count != 3'd4);
 

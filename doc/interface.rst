@@ -216,8 +216,9 @@ case                                        outcome
 =========================================== =================================================================
 pilot write and load read on one            The arbiter serves the pilot write first. The load reads whichever
 buffer word                                 value the word holds when its read is granted. Both values are on
-                                            the common time axis, so the order is free. At the specified FFT
-                                            timing a load ends long before the next symbol's first pilot.
+                                            the common time axis, so the order is free. Where the FFT array
+                                            returns the next symbol at once, the load can meet that symbol's
+                                            pilot writes.
 ring write and window read                  Never on one word. The window's words are all written before it
                                             begins, and the ring is 170 words longer than the longest window.
 ring write, pilot write and load read in    Served in the order window read, pilot write, ring write, load

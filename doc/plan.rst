@@ -175,8 +175,7 @@ pilot tap turns it back by the angle index
     a = ((852 - k) x R_l) mod 2048,  angle 2 pi a / 2048.
 
 The rotator is a CORDIC, pipelined, shared by the eight branches one
-after another (a pilot occupies it for eight cycles, and pilots are at
-least twelve cycles apart):
+after another, so a pilot occupies it for eight cycles:
 
 1. x = 4 I0 and y = 4 Q0, 16-bit signed.
 2. Quarter turns by a[10:9]: 0 keeps (x, y), 1 gives (-y, x), 2 gives
@@ -190,6 +189,18 @@ least twelve cycles apart):
    where sat8 clips to -128 to 127.
 
 The CORDIC gain of 1.647 is left in. It scales every estimate alike.
+
+Capture. A pilot's eight branches are taken from the second bus stage
+into a capture register, which feeds the rotator one branch a cycle.
+The next pilot can be taken nine cycles after the one before. Pilots of
+one symbol are at least twelve cycles apart, but where the FFT array
+returns a symbol right after the one before, its first pilot comes four
+cycles after the last pilot of that one (carrier 1704 then 3, or 1701
+then 0). Such a pilot waits in a hold register and is taken five cycles
+late, the pilot after it two cycles late, and the one after that on
+time, so one hold entry is enough. Symbols are at least 1,705 cycles
+apart, so the hold register is empty again long before the next
+boundary.
 
 Start queue. The FFT array returns symbols in the order in which they
 were windowed, so the pilot tap keeps a queue of the running starts
@@ -468,12 +479,15 @@ Branch buffer arbiter
 Each buffer grants one access a cycle, in this priority:
 
 1. window read (one every three cycles during a window)
-2. pilot write (at most one every twelve cycles)
+2. pilot write (at most one every nine cycles)
 3. ring write (one every 36 cycles on average)
 4. load read
 
-A request that loses waits in its own register. Pilot and ring writes
-have a whole pilot or sample interval to be served, so they are never
+A request that loses waits in its own register. Window reads never
+come in two cycles in a row, so a pilot write is served within two
+cycles and a ring write, behind at most one window read and one pilot
+write, within three. Both come at least nine cycles apart (a ring word
+holds three samples, at least three cycles apart), so neither is ever
 lost. The load reads get the remaining cycles, which is over half of
 them even while a window is read.
 
@@ -585,7 +599,8 @@ and the SRAM clocks.
 
 The table lists each gate, its flops in the synthesized netlist and its
 load rate, the share of ``core_clk`` edges it passes on the workload run
-(census of run 18). Rates below an engine gate include that gate's
+(census of run 18, and of run 31 for ``u_gate_hold``, which the
+workload opens only in reset). Rates below an engine gate include that gate's
 0.721, and below the merge gate its 0.101.
 
 ============= ======================== ===== =========================================== ===== ======
@@ -602,8 +617,9 @@ branch buffer ``u_gate_send``              8 ``sending``                        
 branch buffer ``u_gate_window_word``       8 ``window_capture``                             60 0.0242
 branch buffer ``u_gate_window_sample``     8 ``window_select`` or its own valid             20 0.0725
 pilot tap     ``u_gate_entry``             4 start pushed into this queue entry             11 0.0001
-pilot tap     ``u_gate_capture_data``      1 ``is_pilot`` or ``feed_active``               192 0.0418
-pilot tap     ``u_gate_capture_tag``       1 ``is_pilot``                                   36 0.0047
+pilot tap     ``u_gate_hold``              1 a pilot taken while the feed runs             228 0.0000
+pilot tap     ``u_gate_capture_data``      1 a pilot loaded, or ``feed_active``            192 0.0418
+pilot tap     ``u_gate_capture_tag``       1 a pilot loaded                                 36 0.0047
 pilot tap     ``u_gate_angle``             1 ``capture_valid``                              25 0.0047
 pilot tap     ``u_gate_stage_0``           1 ``feed_active``                                65 0.0372
 pilot tap     ``u_gate_stage``            12 ``stage_valid`` of the stage before         36-65 0.0372
@@ -631,8 +647,8 @@ register file ``u_gate_tw_word``           1 a TW_DATA write while stopped      
 register file ``u_gate_results``           1 ``arm`` or ``step_loaded``                     94 0.0001
 ============= ======================== ===== =========================================== ===== ======
 
-The 179 register gates and the nine unit gates hold 12,052 of the
-13,416 flops. Stage-0 operands of the IFFT beyond the last pilot are
+The 180 register gates and the nine unit gates hold 12,280 of the
+13,645 flops. Stage-0 operands of the IFFT beyond the last pilot are
 replaced by zero, and since version 1.2 they are no longer read from
 the engine's SRAM.
 

@@ -231,8 +231,11 @@ module fwt #(
     .fft_out       (fft_out)
   );
 
+  // The pilot tap's hold register is clocked from group 2, so that group 1
+  // stays within a tenth of a quarter of the scan flops.
   fwt_pilot_tap u_pilot (
     .clk           (clk_group[1]),
+    .clk_hold_group (clk_group[2]),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .run           (run),

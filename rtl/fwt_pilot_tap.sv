@@ -1,6 +1,7 @@
 // Pilot tap: scattered pilots off the first bus stage, rotated and written to the buffers.
 module fwt_pilot_tap (
   input  logic         clk,
+  input  logic         clk_hold_group,     // the same clock in func, another scan group
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         run,
@@ -231,7 +232,7 @@ module fwt_pilot_tap (
   logic clk_hold;
 
   fwt_clock_gate u_gate_hold (
-    .clk (clk), .enable (hold_in || gates_open), .test_enable (scan_en), .gated_clk (clk_hold));
+    .clk (clk_hold_group), .enable (hold_in || gates_open), .test_enable (scan_en), .gated_clk (clk_hold));
 
   always_ff @(posedge clk_hold) begin
     hold_data    <= bus_data;

@@ -248,13 +248,13 @@ holds the bit for half a period. No chain crosses the other way.
 ======== ====== ======================= ==================
 chains   flops  groups                  lockup latch
 ======== ====== ======================= ==================
-0-3      839    0                       \-
-4        839    0 (150), then 1 (689)   after flop 149
-5-7      839    1                       \-
-8        838    1 (436), then 2 (402)   after flop 435
-9-11     838    2                       \-
-12       838    2 (278), then 3 (560)   after flop 277
-13-15    838    3                       \-
+0-3      853    0                       \-
+4        853    0 (94), then 1 (759)    after flop 93
+5-7      853    1                       \-
+8        853    1 (325), then 2 (528)   after flop 324
+9-11     853    2                       \-
+12       853    2 (335), then 3 (518)   after flop 334
+13-15    852    3                       \-
 ======== ====== ======================= ==================
 
 Each ``scan_in`` and ``scan_out`` is budgeted against the shift clock of
@@ -263,7 +263,7 @@ the group that holds its chain's first or last flop, so ``scan_in[4]``,
 and ``scan_clk2``, and ``scan_out[4]``, ``scan_out[8]`` and
 ``scan_out[12]`` with the next group's clock.
 
-Group sizes are 3,506, 3,642, 3,194 and 3,074 flops. The full chain
+Group sizes are 3,506, 3,643, 3,422 and 3,074 flops. The full chain
 and group description, flop by flop in shift order, is
 ``doc/scan_chains.json``, which ``make scan-description`` writes from the
 stitcher's output.

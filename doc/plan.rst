@@ -549,8 +549,9 @@ four muxes, and the tree is balanced as one clock.
 group        units (group g is floorplan column g)
 ============ ============================================================
 0            BB0, BB4, engines 0 and 4, bus stages, window controller
-1            BB1, BB5, engines 1 and 5, pilot tap
-2            BB2, BB6, engines 2 and 6, merge, search
+1            BB1, BB5, engines 1 and 5, pilot tap but its hold register
+2            BB2, BB6, engines 2 and 6, merge, search, twiddle, the pilot
+             tap's hold register
 3            BB3, BB7, engines 3 and 7, tracking loop, sequencer,
              register file, register port
 ============ ============================================================

@@ -68,7 +68,7 @@
    "+test=pullin",
    "+test=weak",
    "+test=reset",
-   "+test=regs",
+   "+test=regs +then=follow",
    "+test=scan",
    "+test=rearm",
    "+test=rearm_end"

@@ -86,6 +86,7 @@ module fwt_bench #(
   int     engines_watched  = 0;
   bit     rearm_run   = 0;        // rearm or rearm_end, which arm again inside window reads
   bit     settle_run  = 0;        // settle, whose carriers the bench computes from the window starts
+  bit     follow_run  = 0;        // follow, whose symbols come back to back on the FFT bus
 
   function automatic void fail(string message);
     $display("BENCH FAIL: %s [run %s, %0.3f ns, core cycle %0d]", message, test_name, $realtime, cycle);
@@ -351,6 +352,7 @@ module fwt_bench #(
     if (!$value$plusargs("test=%s", test_name)) test_name = DEFAULT_TEST;
     rearm_run = test_name == "rearm" || test_name == "rearm_end";
     settle_run = test_name == "settle";
+    follow_run = test_name == "follow";
     scan_test = test_name == "scan";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 9.009;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
@@ -405,6 +407,7 @@ module fwt_bench #(
       smp_data  <= sample_bus(sample_count);
       accept_cycle[sample_count % 131072] = cycle;
       sample_count++;
+      if (follow_run) follow_sample_rate();
     end else if (strobe) begin
       smp_valid <= 1'b1;
       smp_data  <= sample_bus(32'h1F000 + (free_count % 4096));
@@ -453,10 +456,14 @@ module fwt_bench #(
       symbol_active = 1;
       carrier       = 0;
       carrier_edge  = cycle;
+      if (follow_run) follow_begin(symbol_now);
     end
+    if (follow_run && symbol_active && cycle == carrier_edge && follow_waits(symbol_now, carrier))
+      carrier_edge = cycle + 1;
     if (symbol_active && cycle == carrier_edge) begin
       logic [191:0] data;
       int           pilot;
+      int           gap;
       data = junk[191:0];
       if (carrier % 12 == 3 * symbol_now.phase) begin
         pilot = (carrier - 3 * symbol_now.phase) / 12;
@@ -465,12 +472,14 @@ module fwt_bench #(
             data = pilots[pilot_key(symbol_now.segment, symbol_now.window, pilot)];
           else
             missing_pilots++;
+          if (follow_run) follow_pilot(symbol_now, carrier, pilot, data);
         end
       end
       bus = {1'b1, symbol_now.phase, 11'(carrier), data};
       carrier++;
-      carrier_edge = cycle + symbol_now.period;
-      follow_edge  = cycle + symbol_now.period;
+      gap = follow_run ? follow_gap(symbol_now, carrier) : symbol_now.period;
+      carrier_edge = cycle + gap;
+      follow_edge  = cycle + gap;
       if (carrier == CARRIERS) begin
         symbol_active = 0;
         symbols_presented++;
@@ -659,7 +668,8 @@ module fwt_bench #(
       end
       window_start[window_index] = start;
       window_first_cycle[window_index] = cycle;
-      if (settle_run && window_index < s.windows) make_pilots(active_segment, window_index, start);
+      if ((settle_run || follow_run) && window_index < s.windows) make_pilots(active_segment, window_index, start);
+      if (follow_run) follow_start[window_index] = (start - int'(s.wstart) - window_index * symbol_length(s.guard)) & 2047;
       check_start_rule();
     end
     windows_begun++;
@@ -685,6 +695,10 @@ module fwt_bench #(
       symbol.due       = cycle + s.fft_latency;
       symbol.period    = s.carrier_period;
       symbol.synthetic = s.synthetic || window_index >= s.windows;
+      if (follow_run) begin
+        follow_closed[window_index] = cycle;
+        symbol.due = cycle + follow_latency(window_index);
+      end
       symbol_queue.push_back(symbol);
       fft_busy = 1;
     end
@@ -809,6 +823,7 @@ module fwt_bench #(
         end
         watch_windows();
         watch_refresh();
+        if (follow_run) follow_watch();
       end
     end
     if (rearm_run) record_edge();
@@ -988,6 +1003,10 @@ module fwt_bench #(
     return value < low ? low : (value > high ? high : value);
   endfunction
 
+  int          result_q;          // search result of the last refresh read, and the start it used
+  logic [31:0] result_energy;
+  int          result_runstart;
+
   task automatic read_results(input int index);
     segment_t    s;
     logic [31:0] peak, energy, step_reg, integ_reg, status, windows_reg, peak_again;
@@ -1081,6 +1100,9 @@ module fwt_bench #(
                        peak[9:0], energy, step, runstart, integ, held));
     end
 
+    result_q            = int'(peak[9:0]);
+    result_energy       = energy;
+    result_runstart     = previous_runstart;
     previous_runstart   = runstart;
     previous_integ      = integ;
     commit_step[index]  = step;
@@ -1093,6 +1115,7 @@ module fwt_bench #(
       reader_busy = 1;
       read_results(updates_read);
       if (settle_run) keep_place(updates_read);
+      if (follow_run) follow_result(updates_read);
       updates_read++;
       reader_busy = 0;
     end
@@ -2187,7 +2210,9 @@ module fwt_bench #(
   localparam real NOISE_LEVEL      = 3.0;      // bus LSB, uniform on either side of 0
   localparam real PI               = 3.14159265358979;
 
-  logic [63:0] settle_seed = 64'h6A09_E667_F3BC_C909;
+  localparam logic [63:0] SEED_START = 64'h6A09_E667_F3BC_C909;
+
+  logic [63:0] settle_seed = SEED_START;
   bit          reference_bit[CARRIERS];
   real         path_delay;          // window 0's start to the useful part, in samples
   real         gain_re[8];
@@ -2373,15 +2398,639 @@ module fwt_bench #(
     final_status();
   endtask
 
-  // MAIN
-  initial begin
-    #2;
+  // FOLLOW RUN
+  // One arm at the 1/32 guard with a single path, in which the FFT array
+  // returns symbols back to back across the phase 3 to 0 and 0 to 1
+  // boundaries, so the first pilot of a symbol comes four cycles after the
+  // last pilot of the one before. The symbol before a boundary comes late and
+  // holds its last pilot until the next window has left. The bench forms
+  // every estimate and each refresh's profile sum from the plan's arithmetic.
+  localparam int FOLLOW_WINDOWS   = 7;
+  localparam int LATE_TAIL        = 0;      // late, slow, last pilot waits for the next window
+  localparam int AT_ONCE_TAIL     = 1;      // right after the symbol before, then spread out, last pilot waits
+  localparam int AT_ONCE          = 2;      // right after the symbol before, a carrier a cycle
+  localparam int LATE             = 3;      // late and slow
+  localparam int FOLLOW_LATENCY   = 19000;  // last sample of the window to the first carrier
+  localparam int FAST_CARRIERS    = 600;
+  localparam int SPREAD_PERIOD    = 20;
+  localparam int CARRIER_DEADLINE = 20000;
+  localparam int TRIGGER_DELAY    = 32;
+  localparam int WRITE_LATENCY    = 64;     // a pilot on fft_in to its last buffer write, at most
+  localparam int LOAD_SPAN        = 1000;   // first load access to the last, at most
+  localparam int TAPS             = 1024;
+  localparam int PILOTS           = 569;
+
+  localparam int CORDIC_ANGLES[12] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5};
+
+  typedef struct packed {
+    longint cycle;
+    int     window;
+    int     phase;
+  } passed_t;
+
+  int          follow_plan[FOLLOW_WINDOWS] = '{LATE_TAIL, AT_ONCE_TAIL, AT_ONCE, LATE,
+                                              LATE_TAIL, AT_ONCE_TAIL, AT_ONCE};
+  int          follow_start[int];          // running start of each window
+  longint      follow_closed[int];         // cycle after the last sample of each window
+  longint      follow_trigger_of[int];     // last pilot of each symbol plus 32
+  passed_t     follow_triggers[$];
+  longint      first_end[4] = '{-1, -1, -1, -1};   // first last pilot of each phase
+  passed_t     recent_pilots[$];
+  longint      tail_cycle  = -1;           // last pilot of a symbol before a boundary
+  int          tail_window = -1;
+  int          boundaries[4] = '{0, 0, 0, 0};
+  int          symbols_ended = 0;
+  longint      flag_due[$];
+  int          flag_reads = 0;
+
+  // reference pilot store and profiles
+  // Arrays that are read before every element is written start at fixed
+  // values, because the gate-level runs fill the bench's own variables too.
+  logic [15:0] store[8][PILOTS];
+  longint      profile[8][TAPS];
+  bit          profile_valid[8]                   = '{default: 0};
+  int          profile_from[8]                    = '{default: 0};
+  longint      work_re[TAPS];
+  longint      work_im[TAPS];
+  longint      sum_of[FOLLOW_WINDOWS + 4][TAPS];
+  int          sources[FOLLOW_WINDOWS + 4]        = '{default: 0};   // refreshes whose profiles the merge added
+  bit          merged[FOLLOW_WINDOWS + 4]         = '{default: 0};
+  bit          overlapped[FOLLOW_WINDOWS + 4]     = '{default: 0};
+  int          overlap_window[FOLLOW_WINDOWS + 4] = '{default: -1};
+
+  // pilot area at the buffers, where the bound checks are built in
+  typedef struct packed {
+    longint      cycle;
+    int          pilot;
+    logic [15:0] value;
+  } write_t;
+
+  int          store_buffers_watched = 0;
+  write_t      writes_due[8][$];
+  logic [15:0] shadow[8][PILOTS];
+  logic [15:0] loaded[8][PILOTS];
+  int          words_loaded[8]                  = '{default: -1};   // -1 between loads
+  int          load_of[8]                       = '{default: 0};    // refresh of each buffer's load
+  longint      first_read[8]                    = '{default: 0};
+  longint      rise_of[FOLLOW_WINDOWS + 4]      = '{default: 0};
+  int          loads_done[FOLLOW_WINDOWS + 4]   = '{default: 0};
+  logic [3:0]  flags_of[FOLLOW_WINDOWS + 4]     = '{default: 0};
+  bit          flags_unsure[FOLLOW_WINDOWS + 4] = '{default: 0};
+  int          writes_checked = 0;
+  int          pilots_sent    = 0;
+
+  // refresh starts
+  bit          refresh_was  = 0;
+  bit          update_was   = 0;
+  bit          seq_running  = 0;
+  bit          seq_held     = 0;
+  longint      rise_due     = -1;
+  longint      rise_also    = -1;          // a trigger between the fall and the commit
+  int          rise_symbol  = -1;
+  int          held_symbol  = -1;
+  int          rises        = 0;
+  longint      rise_cycle   = -1;
+  int          compared[$];
+  int          not_compared[$];
+
+  function automatic int last_pilot_of(int phase);
+    return phase == 0 ? 1704 : 1692 + 3 * phase;
+  endfunction
+
+  function automatic bit tail_kind(int window);
+    return window < FOLLOW_WINDOWS && (follow_plan[window] == LATE_TAIL || follow_plan[window] == AT_ONCE_TAIL);
+  endfunction
+
+  function automatic longint follow_latency(int window);
+    if (window >= FOLLOW_WINDOWS) return 0;
+    return follow_plan[window] == LATE_TAIL || follow_plan[window] == LATE ? FOLLOW_LATENCY : 0;
+  endfunction
+
+  // cycles before carrier next
+  function automatic int follow_gap(symbol_t symbol, int next);
+    if (symbol.window >= FOLLOW_WINDOWS) return 1;
+    if (tail_kind(symbol.window) && next > last_pilot_of(symbol.phase)) return 1;
+    case (follow_plan[symbol.window])
+      LATE_TAIL, LATE: return 2 + next % 2;
+      AT_ONCE_TAIL:    return next < FAST_CARRIERS ? 1 : SPREAD_PERIOD;
+      default:         return 1;
+    endcase
+  endfunction
+
+  function automatic bit follow_waits(symbol_t symbol, int next);
+    return tail_kind(symbol.window) && next == last_pilot_of(symbol.phase) && windows_done < symbol.window + 2;
+  endfunction
+
+  function automatic bit could_be_valid(int phase, longint at);
+    return first_end[phase] >= 0 && first_end[phase] <= at;
+  endfunction
+
+  function automatic void follow_sample_rate();
+    int n;
+    n = sample_count - 1;
+    if (n >= 1 && accept_cycle[n % 131072] - accept_cycle[(n - 1) % 131072] < 3)
+      fail($sformatf("samples %0d and %0d less than three cycles apart", n - 1, n));
+    if (n >= 2047 && accept_cycle[n % 131072] - accept_cycle[(n - 2047) % 131072] + 1 <= 22500)
+      fail($sformatf("samples %0d to %0d, 2,048 valids, within 22,500 cycles", n - 2047, n));
+  endfunction
+
+  function automatic void follow_begin(symbol_t symbol);
+    longint last_sample;
+    if (!follow_closed.exists(symbol.window)) begin
+      fail($sformatf("symbol %0d began before its window ended", symbol.window));
+      return;
+    end
+    last_sample = follow_closed[symbol.window] - 1;
+    if (cycle <= last_sample || cycle - last_sample > CARRIER_DEADLINE)
+      fail($sformatf("symbol %0d: first carrier %0d cycles after the last sample of its window, outside 1 to %0d",
+                     symbol.window, cycle - last_sample, CARRIER_DEADLINE));
+  endfunction
+
+  // SIGN STRIP AND ROTATION
+  function automatic int wrapped(int value, int bits);
+    return (value <<< (32 - bits)) >>> (32 - bits);
+  endfunction
+
+  function automatic logic [15:0] pilot_estimate(int k, logic [11:0] i12, logic [11:0] q12, int runstart);
+    int i0, q0, angle, x, y, z, turned;
+    i0 = sign_extend(32'(i12), 12);
+    q0 = sign_extend(32'(q12), 12);
+    if (reference_bit[k]) begin
+      i0 = -i0;
+      q0 = -q0;
+    end
+    angle = ((852 - k) * runstart) % 2048;
+    if (angle < 0) angle += 2048;
+    x = 4 * i0;
+    y = 4 * q0;
+    case (angle >> 9)
+      1: begin turned = x; x = -y; y = turned; end
+      2: begin x = -x; y = -y; end
+      3: begin turned = x; x = y; y = -turned; end
+      default: ;
+    endcase
+    z = (angle % 512) * 32;
+    for (int i = 0; i < 12; i++) begin
+      if (z >= 0) begin
+        turned = x - (y >>> i);
+        y      = y + (x >>> i);
+        z      = z - CORDIC_ANGLES[i];
+      end else begin
+        turned = x + (y >>> i);
+        y      = y - (x >>> i);
+        z      = z + CORDIC_ANGLES[i];
+      end
+      x = wrapped(turned, 16);
+      y = wrapped(y, 16);
+      z = wrapped(z, 17);
+    end
+    return {8'(clip((x + 64) >>> 7, -128, 127)), 8'(clip((y + 64) >>> 7, -128, 127))};
+  endfunction
+
+  // PILOTS AS THEY PASS
+  function automatic void follow_pilot(symbol_t symbol, int k, int pilot, logic [191:0] data);
+    int phase;
+    phase = int'(symbol.phase);
+    for (int b = 0; b < 8; b++) begin
+      store[b][k / 3] = pilot_estimate(k, data[24*b + 12 +: 12], data[24*b +: 12], follow_start[symbol.window]);
+      if (store_buffers_watched > 0) writes_due[b].push_back('{cycle, k / 3, store[b][k / 3]});
+    end
+    pilots_sent++;
+
+    // boundary as planned
+    if (pilot == 0 && tail_window >= 0 && symbol.window == tail_window + 1) begin
+      if (cycle - tail_cycle != 4)
+        fail($sformatf("symbol %0d: first pilot %0d cycles after the last pilot of symbol %0d, not 4",
+                       symbol.window, cycle - tail_cycle, tail_window));
+      else
+        boundaries[(phase + 3) % 4]++;
+      tail_window = -1;
+    end
+
+    // write during the last load
+    if (rises > 0 && cycle <= rise_cycle + LOAD_SPAN && could_be_valid(phase, rise_cycle)
+        && !overlapped[rises - 1]) begin
+      overlapped[rises - 1]     = 1;
+      overlap_window[rises - 1] = symbol.window;
+    end
+    while (recent_pilots.size() > 0 && recent_pilots[0].cycle < cycle - WRITE_LATENCY) void'(recent_pilots.pop_front());
+    recent_pilots.push_back('{cycle, symbol.window, phase});
+
+    if (k == last_pilot_of(phase)) begin
+      follow_trigger_of[symbol.window] = cycle + TRIGGER_DELAY;
+      follow_triggers.push_back('{cycle + TRIGGER_DELAY, symbol.window, phase});
+      flag_due.push_back(cycle);
+      if (first_end[phase] < 0) first_end[phase] = cycle;
+      if (tail_kind(symbol.window) && symbol.window + 1 < FOLLOW_WINDOWS) begin
+        tail_cycle  = cycle;
+        tail_window = symbol.window;
+      end
+      symbols_ended++;
+    end
+  endfunction
+
+  // REFERENCE REFRESH
+  function automatic int bit_reversed(int value);
+    int reversed;
+    reversed = 0;
+    for (int i = 0; i < 10; i++) reversed |= ((value >> i) & 1) << (9 - i);
+    return reversed;
+  endfunction
+
+  function automatic longint clip16(longint value);
+    return value < -32768 ? -32768 : (value > 32767 ? 32767 : value);
+  endfunction
+
+  function automatic void transform(int branch, logic [3:0] flags, bit as_loaded);
+    for (int a = 0; a < TAPS; a++) begin
+      work_re[a] = 0;
+      work_im[a] = 0;
+    end
+    for (int m = 0; m < PILOTS; m++) begin
+      logic [15:0] field;
+      field = !flags[m % 4] ? 16'h0 : (as_loaded ? loaded[branch][m] : store[branch][m]);
+      work_re[bit_reversed(m)] = longint'(sign_extend(32'(field[15:8]), 8)) * 128;
+      work_im[bit_reversed(m)] = longint'(sign_extend(32'(field[7:0]), 8)) * 128;
+    end
+    for (int s = 0; s < 10; s++)
+      for (int j = 0; j < 512; j++) begin
+        int     h, a, b, t;
+        longint c, sn, wr, wi, ar, ai;
+        h = 1 << s;
+        a = ((j >> s) << (s + 1)) | (j & (h - 1));
+        b = a + h;
+        t = (j & (h - 1)) << (9 - s);
+        if (t < 256) begin
+          c  = longint'(sign_extend(32'(twiddles[t][31:16]), 16));
+          sn = longint'(sign_extend(32'(twiddles[t][15:0]), 16));
+        end else begin
+          c  = -longint'(sign_extend(32'(twiddles[t - 256][15:0]), 16));
+          sn = longint'(sign_extend(32'(twiddles[t - 256][31:16]), 16));
+        end
+        wr = (work_re[b] * c - work_im[b] * sn + 16384) >>> 15;
+        wi = (work_re[b] * sn + work_im[b] * c + 16384) >>> 15;
+        ar = work_re[a];
+        ai = work_im[a];
+        work_re[a] = clip16((ar + wr + 1) >>> 1);
+        work_im[a] = clip16((ai + wi + 1) >>> 1);
+        work_re[b] = clip16((ar - wr + 1) >>> 1);
+        work_im[b] = clip16((ai - wi + 1) >>> 1);
+      end
+    for (int a = 0; a < TAPS; a++) profile[branch][a] = work_re[a] * work_re[a] + work_im[a] * work_im[a];
+  endfunction
+
+  // Profiles from the store as it stands at the load start. A load that a
+  // pilot write may overlap is marked, because it may read either value of
+  // that word.
+  function automatic void follow_load_begins();
+    int          index;
+    logic [3:0]  flags;
+    index = rises;
+    rises++;
+    rise_cycle = cycle;
+    if (index >= FOLLOW_WINDOWS + 4) begin
+      fail($sformatf("refresh %0d: more refreshes than symbols", index));
+      return;
+    end
+    foreach (recent_pilots[i])
+      if (recent_pilots[i].cycle >= cycle - WRITE_LATENCY && !overlapped[index]
+          && !(follow_trigger_of.exists(recent_pilots[i].window) && follow_trigger_of[recent_pilots[i].window] <= cycle)
+          && could_be_valid(recent_pilots[i].phase, cycle)) begin
+        overlapped[index]     = 1;
+        overlap_window[index] = recent_pilots[i].window;
+      end
+    for (int p = 0; p < 4; p++) begin
+      flags[p] = first_end[p] >= 0 && first_end[p] + TRIGGER_DELAY <= cycle;
+      if (first_end[p] + TRIGGER_DELAY > cycle && first_end[p] <= cycle) flags_unsure[index] = 1;
+    end
+
+    flags_of[index] = flags;
+    rise_of[index]  = cycle;
+    if (store_buffers_watched == 0) begin
+      for (int b = 0; b < 8; b++)
+        if (served(b, index)) begin
+          transform(b, flags, 0);
+          profile_valid[b] = &flags;
+          profile_from[b]  = index;
+        end
+      follow_merge(index);
+    end
+    note($sformatf("refresh %0d: load begins, slot flags %b%s", index, flags,
+                   overlapped[index] ? $sformatf(", pilots of symbol %0d pass meanwhile", overlap_window[index]) : ""));
+  endfunction
+
+  function automatic bit served(int branch, int index);
+    return ENGINES == 8 || (branch < 4) == (index % 2 == 0);
+  endfunction
+
+  function automatic void follow_merge(int index);
+    sources[index] = 0;
+    for (int t = 0; t < TAPS; t++) sum_of[index][t] = 0;
+    for (int b = 0; b < 8; b++)
+      if (profile_valid[b]) begin
+        sources[index] |= 1 << profile_from[b];
+        for (int t = 0; t < TAPS; t++) sum_of[index][t] += profile[b][t];
+      end
+    for (int t = 0; t < TAPS; t++) sum_of[index][t] = sum_of[index][t] >>> 3;
+    merged[index] = 1;
+  endfunction
+
+  // A write must be the next estimate due at that buffer, in word, slot and
+  // value. A load read takes the word as the writes seen so far left it.
+  function automatic void pilot_written(int branch, logic [9:0] address, logic [63:0] mask, logic [63:0] data);
+    int     slot, pilot;
+    write_t due;
+    if (!follow_run) return;
+    slot = -1;
+    for (int s = 0; s < 4; s++) if (mask == 64'hFFFF << (16 * s)) slot = s;
+    if (slot < 0) begin
+      fail($sformatf("buffer %0d: pilot area write of word %0d with mask %h", branch, address, mask));
+      return;
+    end
+    pilot = 4 * (int'(address) - 854) + slot;
+    if (writes_due[branch].size() == 0) begin
+      fail($sformatf("buffer %0d: write of pilot %0d (word %0d, slot %0d) with no pilot sent", branch, pilot, address, slot));
+      return;
+    end
+    due = writes_due[branch].pop_front();
+    if (pilot != due.pilot || data[16*slot +: 16] != due.value)
+      fail($sformatf("buffer %0d: pilot write to word %0d slot %0d of %h, expected word %0d slot %0d of %h (pilot %0d, sent at cycle %0d)",
+                     branch, address, slot, data[16*slot +: 16], 854 + due.pilot / 4, due.pilot % 4, due.value,
+                     due.pilot, due.cycle));
+    else if (cycle - due.cycle > WRITE_LATENCY)
+      fail($sformatf("buffer %0d: pilot %0d written %0d cycles after it was sent", branch, pilot, cycle - due.cycle));
+    shadow[branch][pilot] = data[16*slot +: 16];
+    writes_checked++;
+  endfunction
+
+  // The first read of a load reaches the macro a cycle before win_refresh
+  // is seen high, so a load belongs to the refresh that rises within a few
+  // cycles of its first read.
+  function automatic void pilot_loaded(int branch, logic [9:0] address);
+    int word;
+    if (!follow_run) return;
+    word = int'(address) - 854;
+    if (words_loaded[branch] < 0 && word == 0) begin
+      load_of[branch]      = rises > 0 && cycle - rise_cycle <= 4 ? rises - 1 : rises;
+      words_loaded[branch] = 0;
+      first_read[branch]   = cycle;
+      if (!served(branch, load_of[branch]))
+        fail($sformatf("buffer %0d: load for refresh %0d, which does not serve it", branch, load_of[branch]));
+    end
+    if (words_loaded[branch] < 0 || word != words_loaded[branch]) begin
+      fail($sformatf("buffer %0d: load read of word %0d, expected %s", branch, address,
+                     words_loaded[branch] < 0 ? "word 854" : $sformatf("word %0d", 854 + words_loaded[branch])));
+      return;
+    end
+    for (int s = 0; s < 4; s++) if (4 * word + s < PILOTS) loaded[branch][4 * word + s] = shadow[branch][4 * word + s];
+    words_loaded[branch]++;
+    if (words_loaded[branch] < (PILOTS + 3) / 4) return;
+
+    // this buffer's load has ended
+    words_loaded[branch] = -1;
+    if (load_of[branch] >= rises || first_read[branch] < rise_of[load_of[branch]] - 4
+        || first_read[branch] > rise_of[load_of[branch]] + 4 || cycle - rise_of[load_of[branch]] > LOAD_SPAN) begin
+      fail($sformatf("buffer %0d: load from cycle %0d to %0d, not within %0d cycles of a rise of win_refresh",
+                     branch, first_read[branch], cycle, LOAD_SPAN));
+      return;
+    end
+    transform(branch, flags_of[load_of[branch]], 1);
+    profile_valid[branch] = &flags_of[load_of[branch]];
+    profile_from[branch]  = load_of[branch];
+    loads_done[load_of[branch]]++;
+    if (loads_done[load_of[branch]] == ENGINES) follow_merge(load_of[branch]);
+  endfunction
+
+  function automatic void follow_search(int index, int runstart, output int q, output logic [31:0] energy);
+    int     origin, taps;
+    longint window, best;
+    origin = ((((3 * runstart) % 2048) >> 1) + 512) % TAPS;
+    taps   = 3 * (64 << segments[active_segment].guard) / 2;
+    window = 0;
+    for (int i = 0; i < taps; i++) window += sum_of[index][(origin + i) % TAPS];
+    best = window;
+    q    = origin;
+    for (int n = 1; n < TAPS; n++) begin
+      window = (window + sum_of[index][(origin + n + taps - 1) % TAPS] - sum_of[index][(origin + n - 1) % TAPS])
+               & ((longint'(1) << 42) - 1);
+      if (window > best) begin
+        best = window;
+        q    = (origin + n) % TAPS;
+      end
+    end
+    energy = 32'(best >> 10);
+  endfunction
+
+  // With four engines a profile from a marked load is merged again by the
+  // next refresh, so that refresh is not compared either.
+  function automatic void follow_result(int index);
+    int          q, mixed;
+    logic [31:0] energy;
+    mixed = -1;
+    if (index >= rises || !merged[index]) begin
+      fail($sformatf("refresh %0d: its result was read but its load was not seen whole", index));
+      return;
+    end
+    for (int r = 0; r <= index && r < FOLLOW_WINDOWS + 4; r++)
+      if (sources[index][r] && (flags_unsure[r] || (overlapped[r] && store_buffers_watched == 0))) mixed = r;
+    if (mixed >= 0 && flags_unsure[mixed]) begin
+      note($sformatf("refresh %0d: q* and ENERGY not compared, a slot flag was being set at the start of the load of refresh %0d",
+                     index, mixed));
+      not_compared.push_back(index);
+      return;
+    end
+    if (mixed >= 0) begin
+      note($sformatf("refresh %0d: q* and ENERGY not compared, pilots of symbol %0d were written during the load of refresh %0d",
+                     index, overlap_window[mixed], mixed));
+      not_compared.push_back(index);
+      return;
+    end
+    follow_search(index, result_runstart, q, energy);
+    if (q != result_q || energy != result_energy)
+      fail($sformatf("refresh %0d: q* %0d ENERGY %h, the pilots sent give %0d %h (search from R %0d)",
+                     index, result_q, result_energy, q, energy, result_runstart));
+    else
+      compared.push_back(index);
+  endfunction
+
+  // REFRESH STARTS
+  // win_refresh rises 32 cycles after a last pilot when the sequencer is
+  // idle, else the trigger is held and its refresh rises two cycles after
+  // the commit.
+  function automatic void follow_watch();
+    bit rise, update;
+    rise   = win_refresh && !refresh_was;
+    update = win_update && !update_was;
+    refresh_was = win_refresh;
+    update_was  = win_update;
+
+    if (update) begin
+      seq_running = 0;
+      if (seq_held) begin
+        seq_held    = 0;
+        rise_due    = cycle + 2;
+        rise_symbol = held_symbol;
+      end
+    end
+
+    while (follow_triggers.size() > 0 && follow_triggers[0].cycle <= cycle) begin
+      passed_t trigger;
+      trigger = follow_triggers.pop_front();
+      if (seq_running || rise_due >= 0) begin
+        if (seq_held)
+          fail($sformatf("symbol %0d: trigger at cycle %0d while the one of symbol %0d is held",
+                         trigger.window, trigger.cycle, held_symbol));
+        seq_held    = 1;
+        held_symbol = trigger.window;
+        if (seq_running && !win_refresh) rise_also = trigger.cycle;
+      end else begin
+        rise_due    = trigger.cycle;
+        rise_symbol = trigger.window;
+      end
+    end
+
+    if (rise) begin
+      if (cycle == rise_due) begin
+        rise_due = -1;
+      end else if (cycle == rise_also) begin
+        rise_also = -1;
+        seq_held  = 0;
+      end else begin
+        fail($sformatf("win_refresh rose at cycle %0d with no trigger due (next expected at %0d)", cycle, rise_due));
+      end
+      seq_running = 1;
+      follow_load_begins();
+    end else if (rise_due >= 0 && cycle >= rise_due) begin
+      fail($sformatf("symbol %0d: win_refresh did not rise at cycle %0d", rise_symbol, rise_due));
+      rise_due = -1;
+    end
+    if (rise_also >= 0 && cycle > rise_also) rise_also = -1;
+  endfunction
+
+  // SLOT FLAGS
+  // STATUS is read after each symbol's last pilot. A flag whose symbol ended
+  // more than WRITE_LATENCY cycles before the request must be set, and none
+  // may be set before its first symbol has ended.
+  task automatic follow_flags();
+    logic [31:0] status;
+    longint      asked;
+    logic [3:0]  needed, allowed;
+    forever begin
+      wait (flag_due.size() > 0);
+      wait_cycle(flag_due[0] + WRITE_LATENCY + 1);
+      void'(flag_due.pop_front());
+      asked = cycle;
+      reg_read(STATUS, status);
+      for (int p = 0; p < 4; p++) begin
+        needed[p]  = first_end[p] >= 0 && first_end[p] + WRITE_LATENCY < asked;
+        allowed[p] = first_end[p] >= 0 && first_end[p] <= cycle;
+      end
+      if ((status[5:2] & needed) != needed || (status[5:2] & ~allowed) != 0)
+        fail($sformatf("STATUS slot flags %b after %0d symbols, expected %b (and at most %b)",
+                       status[5:2], flag_reads + 1, needed, allowed));
+      flag_reads++;
+    end
+  endtask
+
+  task automatic follow_checks();
+    segment_t s;
+    int       expected[4];
+    string    listed;
+    make_reference();
+    exact_twiddles();
+
+    // a single path near the middle of the guard
+    path_delay = 32.0 + 40.0 * (2.0 * uniform() - 1.0);
+    for (int b = 0; b < 8; b++) begin
+      real magnitude, angle;
+      magnitude  = 0.8 + 0.4 * uniform();
+      angle      = 2.0 * PI * uniform();
+      gain_re[b] = magnitude * $cos(angle);
+      gain_im[b] = magnitude * $sin(angle);
+    end
+
+    // GAIN, LIMIT and THRESHOLD at their reset values
+    s = '0;
+    s.guard          = 0;
+    s.wstart         = 12'(200 + $rtoi(400.0 * uniform()));
+    s.kp             = GAIN_RESET[7:0];
+    s.ki             = GAIN_RESET[15:8];
+    s.limit          = LIMIT_RESET[6:0];
+    s.threshold      = 32'h0;
+    s.l0             = 3;
+    s.fft_latency    = 0;
+    s.carrier_period = 1;
+    s.windows        = FOLLOW_WINDOWS;
+    s.reset_kind     = RESET_NONE;
+    s.strobe_add     = 64;
+    s.strobe_mod     = 777;
+    s.synthetic      = 0;
+    segments.push_back(s);
+    results_needed.push_back(FOLLOW_WINDOWS);
+    extra_symbols = 0;
+    note($sformatf("follow: path %0.2f samples after window 0's start, WSTART %0d", path_delay, s.wstart));
+
+    fork
+      follow_flags();
+    join_none
+    set_up(0, 1);
+    wait_segment(0);
+    quiesce_reader();
+    final_status();
+
+    // what the run must have shown
+    expected = '{0, 0, 0, 0};
+    for (int w = 0; w + 1 < FOLLOW_WINDOWS; w++)
+      if (tail_kind(w)) expected[(int'(s.l0) + w) % 4]++;
+    if (boundaries != expected)
+      fail($sformatf("boundaries met: %0d from phase 0, %0d from phase 3; planned %0d and %0d",
+                     boundaries[0], boundaries[3], expected[0], expected[3]));
+    if (symbols_ended != FOLLOW_WINDOWS || rises != FOLLOW_WINDOWS || flag_reads != FOLLOW_WINDOWS)
+      fail($sformatf("%0d symbols ended, %0d refreshes began, %0d flag reads; %0d of each expected",
+                     symbols_ended, rises, flag_reads, FOLLOW_WINDOWS));
+    for (int w = 0; w < FOLLOW_WINDOWS; w++)
+      if ((follow_plan[w] == AT_ONCE || follow_plan[w] == LATE) && overlapped[w])
+        fail($sformatf("refresh %0d: pilots of symbol %0d passed during its load, which the plan keeps clear",
+                       w, overlap_window[w]));
+    if (memories_watched > 0 && store_buffers_watched != 8)
+      fail($sformatf("the bound checks are built in, but the pilot area is watched at %0d buffers", store_buffers_watched));
+    if (store_buffers_watched > 0) begin
+      for (int b = 0; b < 8; b++)
+        if (writes_due[b].size() != 0)
+          fail($sformatf("buffer %0d: %0d pilots sent were never written, the first pilot %0d at cycle %0d",
+                         b, writes_due[b].size(), writes_due[b][0].pilot, writes_due[b][0].cycle));
+      if (writes_checked != 8 * pilots_sent)
+        fail($sformatf("%0d pilot writes checked, %0d pilots sent to 8 buffers", writes_checked, pilots_sent));
+      note($sformatf("follow: %0d pilot writes checked at %0d buffers, and every load read seen", writes_checked,
+                     store_buffers_watched));
+    end else begin
+      note({"follow: the pilot area is not watched in this build, so these checks were not made: ",
+            "each pilot write at each buffer (word, slot, value, at most 64 cycles after its pilot), ",
+            "the order and span of each load, and q* and ENERGY on a refresh whose load a pilot write may meet"});
+    end
+    listed = "";
+    foreach (compared[i]) listed = {listed, $sformatf(" %0d", compared[i])};
+    listed = {listed, "; not compared:"};
+    foreach (not_compared[i]) listed = {listed, $sformatf(" %0d", not_compared[i])};
+    note($sformatf("follow: %0d boundaries from phase 3 and %0d from phase 0 with the next pilot 4 cycles later; q* and ENERGY compared on refreshes%s",
+                   boundaries[3], boundaries[0], listed));
+  endtask
+
+  // RUN PARTS
+  // With +then=follow the regs run goes on with the follow sequence. Both
+  // resets come between the two and the bench state of regs is dropped, so
+  // that follow starts as it does on its own.
+  string then_name = "";
+
+  task automatic prepare_part();
     if (test_name == "regs" || test_name == "scan") begin
-      cycle_cap = 400000;
+      cycle_cap = cycle + 400000;
     end else if (settle_run) begin
-      cycle_cap = 200000;
+      cycle_cap = cycle + 200000;
       for (int guard = 0; guard < 4; guard++)
         cycle_cap += longint'(settle_windows() + 5) * symbol_length(guard) * 13 + 40000;
+    end else if (follow_run) begin
+      cycle_cap = cycle + 240000 + longint'(FOLLOW_WINDOWS + 5) * symbol_length(0) * 13;
     end else begin
       longint estimate;
       if (!$value$plusargs("case=%s", case_path)) case_path = {"tests/cases/", test_name, ".txt"};
@@ -2396,26 +3045,16 @@ module fwt_bench #(
       estimate = 0;
       foreach (segments[s])
         estimate += longint'(segments[s].windows + 5) * symbol_length(segments[s].guard) * 13 + 40000;
-      cycle_cap = estimate + 200000;
+      cycle_cap = cycle + estimate + 200000;
     end
+  endtask
 
-    // initial reset, with samples and carriers offered
-    strobe_mode = STROBE_FREE;
-    junk_carriers = 1;
-    host_idle();
-    #(reset_hold);
-    port_lock();
-    core_rst_n = 1'b1;
-    reg_rst_n  = 1'b1;
-    junk_carriers = 0;
-    access_after_reset(GAIN_RESET, "the first reset");
-    port_unlock();
-    progress();
-
+  task automatic play_part();
     case (test_name)
       "regs": register_checks();
       "scan": scan_checks();
       "settle": settle_checks();
+      "follow": follow_checks();
       "reset": begin
         play_case();
         reset_sweep();
@@ -2436,6 +3075,84 @@ module fwt_bench #(
       $display("FIGURE offset_cycles %0d", offset_worst);
     end
     if (rearm_run) rearm_summary();
+  endtask
+
+  // Every register must read its reset value after both resets, so that
+  // nothing the first part wrote reaches the next.
+  task automatic next_part();
+    logic [31:0] reset_values[14];
+    reset_values = '{32'h0, 32'h0, 32'h0, GAIN_RESET, LIMIT_RESET, 32'h0, 32'h0,
+                     32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    note($sformatf("%s done with %0d errors, both resets before %s", test_name, errors, then_name));
+
+    // FFT array and reader idle
+    waiting_for = "the FFT array model before the resets";
+    wait (!fft_busy && !symbol_active);
+    quiesce_reader();
+
+    segment_reset(RESET_BOTH);
+    foreach (reset_values[a]) expect_read(6'(a), reset_values[a], "reset value after both resets");
+
+    // bench state of the first part
+    segments.delete();
+    results_needed.delete();
+    expected_start.delete();
+    expected_result.delete();
+    pilots.delete();
+    symbol_queue.delete();
+    symbols_presented   = 0;
+    missing_pilots      = 0;
+    active_segment      = -1;
+    windows_begun       = 0;
+    windows_done        = 0;
+    updates_seen        = 0;
+    updates_read        = 0;
+    previous_runstart   = 0;
+    previous_integ      = 0;
+    overrun_allowed     = 0;
+    extra_symbols       = 0;
+    refreshes_complete  = 0;
+    refreshes_abandoned = 0;
+    refresh_worst       = -1;
+    offset_worst        = -1;
+    rule_checked        = 0;
+    commits_in_read     = 0;
+    settle_seed         = SEED_START;
+
+    test_name  = then_name;
+    follow_run = 1;
+    prepare_part();
+    progress();
+  endtask
+
+  // MAIN
+  initial begin
+    #2;
+    void'($value$plusargs("then=%s", then_name));
+    if (then_name != "" && (test_name != "regs" || then_name != "follow")) begin
+      fail($sformatf("+then=%s after run %s: only follow after regs is provided", then_name, test_name));
+      $finish;
+    end
+    prepare_part();
+
+    // initial reset, with samples and carriers offered
+    strobe_mode = STROBE_FREE;
+    junk_carriers = 1;
+    host_idle();
+    #(reset_hold);
+    port_lock();
+    core_rst_n = 1'b1;
+    reg_rst_n  = 1'b1;
+    junk_carriers = 0;
+    access_after_reset(GAIN_RESET, "the first reset");
+    port_unlock();
+    progress();
+
+    play_part();
+    if (then_name != "") begin
+      next_part();
+      play_part();
+    end
     if (errors == 0) $display("BENCH PASS");
     $finish;
   end

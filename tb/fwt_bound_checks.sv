@@ -108,6 +108,32 @@ module fwt_read_hold_check #(
 
 endmodule
 
+// PILOT STORE
+// Every access of a buffer's pilot area goes to the bench: each write, to be
+// compared with the estimate that the bench formed as the pilot passed, and
+// each load read, so that the bench knows which value every load took.
+module fwt_pilot_store_check #(
+  parameter int BRANCH = 0
+) (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        enable,
+  input logic        write,
+  input logic [9:0]  address,
+  input logic [63:0] write_data,
+  input logic [63:0] write_mask
+);
+
+  initial bench.store_buffers_watched++;
+
+  always @(posedge clk)
+    if (rst_n === 1'b1 && enable === 1'b1 && address >= 10'd854) begin
+      if (write === 1'b1) bench.pilot_written(BRANCH, address, write_mask, write_data);
+      else                bench.pilot_loaded(BRANCH, address);
+    end
+
+endmodule
+
 // BINDINGS
 // The bench that sign-off builds must not reach inside the design, and its
 // mutant runs use a flat netlist, so these checks stay out of the files that
@@ -136,4 +162,14 @@ bind fwt_sram_256x32 fwt_read_hold_check #(.WIDTH(32)) u_read_hold_check (
   .enable    (enable),
   .write     (write),
   .read_data (read_data)
+);
+
+bind fwt_branch_buffer fwt_pilot_store_check #(.BRANCH(BRANCH)) u_pilot_store_check (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .enable     (memory_enable),
+  .write      (memory_write),
+  .address    (memory_address),
+  .write_data (memory_write_data),
+  .write_mask (memory_write_mask)
 );

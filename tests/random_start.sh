@@ -21,7 +21,7 @@ models=(
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 )
 
-main_runs=(workload guards moving bigsteps commit pullin weak reset regs scan rearm rearm_end)
+main_runs=(workload guards moving bigsteps commit pullin weak reset regs scan rearm rearm_end follow)
 wanted=("$@")
 [ ${#wanted[@]} -eq 0 ] && wanted=("${main_runs[@]}" engines4)
 

@@ -21,7 +21,7 @@ models=(
 )
 
 # runs named on the command line, else all of both tops
-main_runs=(workload guards moving bigsteps commit pullin weak reset regs scan rearm rearm_end settle)
+main_runs=(workload guards moving bigsteps commit pullin weak reset regs scan rearm rearm_end follow settle)
 wanted=("$@")
 [ ${#wanted[@]} -eq 0 ] && wanted=("${main_runs[@]}" engines4)
 

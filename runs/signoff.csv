@@ -2,19 +2,19 @@ name,figure,value
 fwt,bench_offset_cycles,7
 fwt,bench_rearm_samples_in_read,159
 fwt,bench_refresh_cycles,24152
-fwt,cell_area_um2,1.48665e+06
+fwt,cell_area_um2,1.50465e+06
 fwt,core_area_um2,7.58451e+06
 fwt,die_area_um2,7.75547e+06
-fwt,excepted_endpoints,408
+fwt,excepted_endpoints,396
 fwt,exceptions,11
-fwt,hold_slack_ns,0.068803
+fwt,hold_slack_ns,0.066055
 fwt,max_delays_ns,9.009
 fwt,period_ns,9.009
-fwt,power_mw,88.9377
-fwt,setup_slack_ns,1.38549
-fwt,synth_cells,61889
-fwt,timed_endpoints,90728
-fwt,wire_length_um,5.6424e+06
+fwt,power_mw,87.5388
+fwt,setup_slack_ns,1.28728
+fwt,synth_cells,62591
+fwt,timed_endpoints,92107
+fwt,wire_length_um,5.59092e+06
 fwt_metal_fix,bench_offset_cycles,7
 fwt_metal_fix,bench_rearm_samples_in_read,159
 fwt_metal_fix,bench_refresh_cycles,24152

@@ -312,9 +312,9 @@ expect clocks/slew fail '^FAIL: core_clk slow: slew 0.200 ns at' clock_check "$f
 expect clocks/sram_late fail '^FAIL: core_clk slow: .*A_CLK is 0.300 ns ahead' clock_check "$folder/sram_late.tsv"
 expect clocks/sram_early fail '^FAIL: core_clk slow: .*A_CLK is 1.300 ns ahead' clock_check "$folder/sram_early.tsv"
 expect clocks/fast_missing fail '^clocks: .* has core_clk pins .* 0 at fast' clock_check "$folder/fast_missing.tsv"
-# A report cut off by a failed write loses whole clocks (reg_clk comes last)
-# and must not pass.
-expect clocks/truncated fail '^clocks: .* has reg_clk pins' clock_check "$folder/truncated.tsv"
+# A report cut off by a failed write loses reg_clk, which comes last, and
+# may end inside a core_clk pin's three corners. Either must not pass.
+expect clocks/truncated fail '^clocks: .* has (core|reg)_clk pins' clock_check "$folder/truncated.tsv"
 
 # HOLD BUFFERS
 folder=$cases/hold

@@ -521,3 +521,54 @@ The last column gives each result in the release run of version 1.4, run 30.
        them, seen to fail on 1.3's, with its self-test.
      - 32 of 32 scan ports in both modes, in the constraints and the
        views.
+
+Defects found after release 1.4
+-------------------------------
+
+A reading of 1.4 against the FFT bus rules found F4, which release 1.5
+mends in the RTL with a new layout, and F5 in the documents. The last
+column gives each result in the release run of version 1.5, run 34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 24 22 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Release run
+   * - F4
+     - Where the FFT array returns a symbol right after the one before
+       at one carrier a cycle, the next symbol's first pilot comes four
+       cycles after the last pilot (phase 0 to 1 and phase 3 to 0). It
+       reloaded the capture register while the rotator's feed ran, so
+       the last pilot's remaining branches were not written, no slot
+       flag was set and no refresh started for that symbol.
+     - high
+     - A pilot that arrives while the feed runs waits in a hold
+       register and is fed nine cycles after the one before; one entry
+       is enough (Pilot tap). The arbiter's bound is one pilot write
+       every nine cycles.
+     - Bench run ``follow`` (symbols returned at once across both
+       boundaries, every pilot write, slot flag and refresh checked),
+       seen to fail on 1.4, alone and as the second part of sign-off's
+       ``regs`` run; assertion ``hold_room``, seen to fail with the feed
+       held busy.
+     - ``regs`` with ``follow`` passes in the release run's bench;
+       ``follow`` alone passes in CI with 7,968 pilot writes checked.
+   * - F5
+     - The plan and the integration notes gave the pull-in range as 341
+       samples of G/2, but the point where the error is zero lies
+       anywhere in the settling band, so a path started near the end of
+       that range at the 1/8 and 1/4 guards could settle on the alias
+       683 samples away.
+     - medium
+     - The range is 341 - (G/8 + 8) samples of G/2: 325, 317, 301 and
+       269 samples for the four guards (plan, Tracking loop, and the
+       integration notes).
+     - Documents only. The ``settle`` run draws starts up to 300
+       samples from G/2 at every guard, beyond the range at the 1/4
+       guard (listed as open).
+     - no test

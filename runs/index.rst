@@ -21,8 +21,10 @@ on the rebuilt 1.2 layout with a trial sign-off, run 25 ``--record`` on
 the fixed layout, run 26 ``--release`` (version 1.3) and run 27 the
 kit's extra rules on its GDS. For release 1.4, run 28 is the new layout
 from synthesis, with the tests of the three mends before and after, run
-29 ``--record`` on it and run 30 ``--release``. The records give cause
-and fix.
+29 ``--record`` on it and run 30 ``--release``. For release 1.5, run 31
+is the first layout with the pilot tap's hold register, dropped for its
+scan group balance, run 32 the layout, run 33 ``--record`` on it and run
+34 ``--release``. The records give cause and fix.
 
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================
 run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util.      record
@@ -57,4 +59,8 @@ run   stage        WNS (ns)  TNS (ns)  hold (ns) overflow DRC   cell area   util
 28    layout       +1.180    0         +0.082    0        0     1.49 mm2    63.7%      :doc:`r28_release_1p4`
 29    sign-off     +1.386    0         +0.069    0        0     1.49 mm2    63.7%      :doc:`r28_release_1p4`
 30    release      +1.386    0         +0.069    0        0     1.49 mm2    63.7%      :doc:`r28_release_1p4`
+31    layout       +1.294    0         +0.076    0        \-    1.50 mm2    64.0%      :doc:`r31_release_1p5`
+32    layout       +1.088    0         +0.080    0        0     1.50 mm2    64.0%      :doc:`r31_release_1p5`
+33    sign-off     +1.287    0         +0.066    0        0     1.50 mm2    64.0%      :doc:`r31_release_1p5`
+34    release      +1.287    0         +0.066    0        0     1.50 mm2    64.0%      :doc:`r31_release_1p5`
 ===== ============ ========= ========= ========= ======== ===== =========== ========== ==========================

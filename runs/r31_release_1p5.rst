@@ -211,8 +211,9 @@ With ``follow`` in the bench, coverage is 99.82% of the lines and
 and 17 of 20, the same six survivors). The synthesized and final
 netlists, the final DEF and the LEF, Liberty, SPEF and constraint views
 are byte-identical to run 33's, and the GDS differs only in the date
-fields of its library and structure records. The own checks after it had not finished when this record
-was written; run 33's passed on the same layout.
+fields of its library and structure records. Every own check passed after it (``make signoff`` exit 0
+after 167 minutes in all), with the IR figures of run 33 and ``settle``
+in 74 s.
 
 CI (``.ci/run`` in a clean clone of aee4354 with an empty ``HOME``)
 passed 41 of 42 steps in 108 minutes. The own checks' self-test expected
